@@ -1,0 +1,20 @@
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [0:255];
+
+  // a write leaves the read data unchanged
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
