@@ -1,0 +1,177 @@
+==========================
+Colborne-ETB design review
+==========================
+
+The architecture plan was reviewed against the requirements before any design work. Each
+finding below was shown with a concrete failing case and fixed in the plan or, where no fix
+was taken, given its reason. Rows S1 to S4 come from a second review of the rules that this
+specification adds for resets, BIST sequencing and the normalization. The last column names
+the testbench run (+test=NAME) or the implementation run that covers the row. None of them
+has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - Lane 0 sees 0x41 and then 0x42, two bins of word 16. The second byte reads word 16 at
+       the edge that writes it, and a forward on an equal bin misses it, so its count rests
+       on undefined read data. Two one-beat pages of 0x00 in a row come out as 16 for
+       symbol 0 on the second page instead of 8, because the forward register still holds
+       the first page's word.
+     - serious
+     - Forward the whole last-written word on an equal word address, with a valid bit that
+       a cycle without a byte, a clear and a drain all clear.
+     - +test=pages (same word and different bins, the same byte two cycles apart, two short
+       pages of one value back to back)
+     - planned
+   * - R2
+     - A 4:1 field select ahead of the 16-bit incrementer puts the forwarded increment at
+       about 830 ps at SS in LVT, over the 808 ps left in the cycle.
+     - minor
+     - Increment all four fields in parallel and let the write mask pick one (about
+       680 ps).
+     - placed timing of etb_hist at SS with scan, clock gates, OCV and uncertainty, first
+       trial
+     - planned
+   * - R3
+     - Nothing clears the lane macros after power-up or BIST, so a one-beat page reports old
+       contents. Registers behind closed clock gates never see their synchronous reset, so
+       pg_ready and cnt_valid stay unknown or stale and the top can build a table from a
+       page that never arrived.
+     - serious
+     - Clock gates open while their reset is low, and a 64-cycle clear of every lane after
+       each reset and each BIST run with pg_ready low.
+     - +test=random_start from random and all-ones start states on RTL and netlist,
+       +test=reset_core, the four-state run after reset, and +test=bist with pages straight
+       after BIST
+     - planned
+   * - R4
+     - An idle partition shows pg_ready high with its gate closed. A one-beat page is taken
+       at the first edge, but the gated data and last registers clock one edge later, so the
+       page is lost and the next page merges with it.
+     - serious
+     - pg_ready is a register that is high only while the partition gate is open.
+     - +test=pages (a one-beat page after an idle spell and as the first page after reset,
+       on each partition)
+     - planned
+   * - R5
+     - A 26-symbol page is built in the buffer that held a 256-symbol table. The sort drops
+       the zero counts, so the symbol-order pass reads the old entries of the 230 absent
+       symbols and the normalized counts sum to about 4,096. A constant page gets length 0
+       with 2,048 states.
+     - serious
+     - A 256-bit presence vector from the load, all-zero entries for absent symbols, and
+       length 1 with all 2,048 states for a one-symbol page.
+     - +test=buffers (1, 2 and 26 symbols after a 256-symbol table in the same buffer, every
+       table against the model and for a 2,048 sum)
+     - planned
+   * - R6
+     - rst_n falls between two edges while partition 0 streams. pg0_ready sits one stage
+       behind the reset tree and stays high for two more edges, so beats are taken while the
+       logic behind the port is in reset and are lost.
+     - serious
+     - Every valid and ready of a port or link closes before the logic behind it enters
+       reset (now by S4's rule).
+     - +test=reset_core, +test=reset_apb and +test=reset_both (each domain alone and both in
+       mid-traffic, a check that no handshake completes while its logic is in reset, an access
+       in the first cycle after release)
+     - planned
+   * - R7
+     - Macro read, 22-bit add, compare and next address make a package-merge loop of about
+       1,100 ps at SS. At two cycles an item a table takes about 12,100 cycles against
+       8,192.
+     - serious
+     - Two-entry head registers on both input streams and package sums formed on arrival.
+       The loop is a register, a compare and a pop (about 550 ps).
+     - placed timing of etb at SS in the first trial, and +test=workload with FIGURE
+       table_interval_cycles at most 8,192
+     - planned
+   * - R8
+     - Four 8.36 by 28 um lane macros stacked on one partition edge need 112 um (118 um with
+       halos) in a partition 107 um tall.
+     - serious
+     - Lane slices of macro and lane logic in two rows of four, and the outline recomputed
+       from the first synthesis.
+     - first floorplan and placement of etb_hist, held by the floorplan check (utilization,
+       keep-outs, pin sides, macro orientation)
+     - planned
+   * - R9
+     - With LANES = 4 a constant 256 KB page puts 65,536 hits in a 16-bit bin. A page over
+       32,768 beats is not flagged, and the count link has no bits to carry a flag.
+     - minor
+     - cnt_flags on the count link, a beat counter that flags long pages, and a limit of
+       32,767 beats with four lanes.
+     - +test=long_pages (a page over 256 KB, a long constant page, flags checked in the
+       header)
+     - planned
+   * - R10
+     - The 262-cycle drain makes a 256 KB page cost 33,030 cycles, so four partitions
+       sustain 31.75 bytes a cycle, and the table interval alone does not show it.
+     - minor
+     - None within the specified macros. Ingest uses each lane macro's one read port every
+       cycle, and a 4,864-flop count buffer a partition would still reach only 31.93. The
+       gap is measured and reported.
+     - +test=workload with FIGURE page_gap_cycles
+     - planned
+   * - R11
+     - The enabled macros alone draw about 1 W/mm2, and an M8 and M9 mesh fed by point
+       sources reads about 1.6%, which leaves little of a 1.8% top share.
+     - minor
+     - Split 2.0% top and 0.4% partition, model each bump as its pad on M9, and make the M8
+       and M9 straps about 2 um wide at 5.4 um per rail or less.
+     - IR run at both levels and the summed drop
+     - planned
+   * - S1
+     - rst_n is asserted while the scan engine streams rows. A reset of the row-bus valid
+       registers drops the rows in its two stages and every row that arrives during the
+       reset, although the row bus carries traffic that has nothing to do with this block.
+     - serious
+     - No register of the row bus is reset. row_out_valid always equals row_in_valid two
+       edges earlier.
+     - +test=reset_core and +test=reset_both (rows at 50% checked through every reset)
+     - planned
+   * - S2
+     - BIST_REQ is written while partition 1 is mid-page, the builder works on partition
+       0's page and table buffer 1 is on the link. Engines that start at once overwrite the
+       counts of accepted beats, the staged and sorted list, and the table being sent.
+     - serious
+     - Each engine waits until its macros hold no live data. A partition finishes and
+       drains its page first, and the top's engine waits for the staging units, the builder
+       and the table link to empty.
+     - +test=bist (requests during a page, during a build and while tbl_ready is held
+       low)
+     - planned
+   * - S3
+     - The usual normalization gives every symbol but the last max(1, floor(c 2048 / T))
+       and the last the remainder. A 256 KB page of 200 symbols of count 1 and 56 of 4,677
+       or 4,678 leaves the last -132.
+     - serious
+     - q[i] = 1 + floor(C[i] (2048 - n) / T) - floor(C[i-1] (2048 - n) / T) over the
+       cumulative sorted counts, which sums to exactly 2,048 with every q at least 1.
+     - +test=long_pages (this page, its table against the model)
+     - planned
+   * - S4
+     - rst_n falls just before a clk edge. A handshake output forced low by an asynchronous
+       assertion falls inside the receiver's capture window, and the source and the
+       partition can disagree about whether the beat transferred.
+     - serious
+     - Reset assertion is synchronized too. A handshake register clears at the first edge
+       at which its unit sees reset, and the rest of the unit one edge later, so the outputs
+       change only after an edge of their own clock.
+     - +test=reset_core, +test=reset_both and +test=reset_sweep (resets at many points of
+       the cycle and of each crossing, transfers at edges 1 to 5 complete and none later)
+     - planned
+
+The review also recomputed these and found them sound: 19-bit counts and 16-bit bins at
+eight lanes, the 4,860-item package-merge at 255 words a list and 77 words of type bits,
+22-bit package weights, one access per single-port macro per cycle in each pass, no
+deadlock with the builder's queue full, the partition area at 52%, the 6 um channels, the
+band's fit for the top's macros, the row-bus segments against their budget, and leakage
+well under the idle budget.

@@ -1,0 +1,596 @@
+======================
+Colborne-ETB interface
+======================
+
+Every clk-domain port is sampled and driven at the rising edge of clk, and every APB port at
+the rising edge of apb_clk. A valid/ready transfer completes at an edge at which valid and
+ready are both high. The source raises valid without waiting for ready and holds valid, data
+and last until the transfer completes. Valid may be low between transfers. Signals ending in
+_n are active low, and all others active high.
+
+
+Ports of etb
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz in func, 100 MHz in shift
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset
+   * - apb_clk
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to clk
+   * - apb_rst_n
+     - in
+     - 1
+     - async
+     - APB reset
+   * - pgN_data (N = 0 to 3)
+     - in
+     - 64
+     - clk
+     - page beat of partition N, byte k in bits 8k+7 to 8k
+   * - pgN_valid
+     - in
+     - 1
+     - clk
+     - beat valid
+   * - pgN_last
+     - in
+     - 1
+     - clk
+     - last beat of the page
+   * - pgN_ready
+     - out
+     - 1
+     - clk
+     - partition N accepts a beat
+   * - tbl_data
+     - out
+     - 64
+     - clk
+     - table beat
+   * - tbl_valid
+     - out
+     - 1
+     - clk
+     - table beat valid
+   * - tbl_last
+     - out
+     - 1
+     - clk
+     - last beat of a table
+   * - tbl_ready
+     - in
+     - 1
+     - clk
+     - page encoder accepts a beat
+   * - row_in_data
+     - in
+     - 512
+     - clk
+     - row from the scan engine
+   * - row_in_valid
+     - in
+     - 1
+     - clk
+     - row valid
+   * - row_out_data
+     - out
+     - 512
+     - clk
+     - row_in_data two edges later
+   * - row_out_valid
+     - out
+     - 1
+     - clk
+     - row_in_valid two edges later
+   * - apb_psel
+     - in
+     - 1
+     - apb_clk
+     - APB select
+   * - apb_penable
+     - in
+     - 1
+     - apb_clk
+     - APB access phase
+   * - apb_pwrite
+     - in
+     - 1
+     - apb_clk
+     - write when high
+   * - apb_paddr
+     - in
+     - 12
+     - apb_clk
+     - byte address, bits 1:0 ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - apb_clk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - apb_clk
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - apb_clk
+     - transfer may complete
+   * - apb_pslverr
+     - out
+     - 1
+     - apb_clk
+     - transfer error
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in func
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - test mode, bypasses the reset synchronizers, 0 in func
+   * - scan_in
+     - in
+     - 40
+     - clk or apb_clk
+     - chain inputs. Bits 8N+7 to 8N are u_histN's chains, 32 to 38 the top's clk chains,
+       39 the apb_clk chain.
+   * - scan_out
+     - out
+     - 40
+     - clk or apb_clk
+     - chain outputs, bits as scan_in
+
+Ports of etb_hist
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - synchronous reset from the top's reset tree
+   * - pg_data
+     - in
+     - 64
+     - clk
+     - page beat, byte k to lane k
+   * - pg_valid
+     - in
+     - 1
+     - clk
+     - beat valid
+   * - pg_last
+     - in
+     - 1
+     - clk
+     - last beat of the page
+   * - pg_ready
+     - out
+     - 1
+     - clk
+     - partition accepts a beat
+   * - cnt_data
+     - out
+     - 19
+     - clk
+     - count of one symbol
+   * - cnt_flags
+     - out
+     - 2
+     - clk
+     - bit 1 length flag, bit 0 saturation flag, on the beat of symbol 255, else 0
+   * - cnt_valid
+     - out
+     - 1
+     - clk
+     - count valid
+   * - cnt_last
+     - out
+     - 1
+     - clk
+     - beat of symbol 255
+   * - cnt_ready
+     - in
+     - 1
+     - clk
+     - staging accepts a count
+   * - bist_run
+     - in
+     - 1
+     - clk
+     - run BIST, level
+   * - bist_done
+     - out
+     - 1
+     - clk
+     - BIST and the clear after it have finished
+   * - bist_fail
+     - out
+     - 8
+     - clk
+     - bit k set when lane k's macro failed, valid with bist_done
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - test mode, not used inside the partition
+   * - scan_in
+     - in
+     - 8
+     - clk
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - clk
+     - chain outputs
+
+
+Page ingest
+===========
+
+A page is 1 to 32,768 beats (256 KB) with pgN_last on its last beat. Byte k of every beat
+is counted, so a page counts 8 bytes a beat. The order of bytes within a page does not
+affect its table. A page is in progress from the edge that accepts its first beat to the
+edge that accepts its last.
+
+* While a page is in progress pgN_ready is high in every cycle, unless rst_n is asserted.
+  The source may therefore send one beat a cycle.
+* pgN_ready falls at the edge that accepts the last beat and stays low through the drain,
+  whose length is derived in the specification's section Throughput. No beat is accepted
+  before the partition's histogram is clear again.
+* Outside a page pgN_ready may be high or low. After an idle spell the first beat is
+  accepted no later than the third edge at which pgN_valid is high, unless a drain, a clear,
+  BIST or reset holds pgN_ready low.
+* A page of more than 32,768 beats sets the length flag from its 32,769th beat on. Counting
+  goes on, and a byte that hits a bin holding 65,535 in its lane is dropped and sets the
+  saturation flag. Within 32,768 beats no bin can saturate.
+
+With LANES = 4 a beat takes two cycles, pg_ready is low in the second, and the page limit is
+32,767 beats.
+
+
+Count link
+==========
+
+The count link runs from each partition's south edge to its staging unit. A page gives 256
+beats, and beat s carries the count of symbol s (cnt_data, 0 to 524,280). cnt_last and the
+page's flags are on beat 255. cnt_valid is a register, and a beat holds until accepted.
+
+cnt_ready is high while the staging macro is free and stays high from the first to the
+last beat of a page. It falls at the edge that accepts cnt_last and rises again when the
+builder releases that page. A clear sends nothing on the link.
+
+
+Table link
+==========
+
+A table is 257 beats, a header beat and then the symbol beats of symbols 0 to 255, with
+tbl_last on the last. tbl_valid is a register, a beat holds until accepted, and beats of
+one table may be separated by cycles with tbl_valid low. Tables leave in the order in which
+they were finished.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Bits
+     - Field
+     - Value
+   * - 26:0
+     - T
+     - page total, the sum of the page's 256 counts
+   * - 35:27
+     - n
+     - number of present symbols (count above 0), 1 to 256
+   * - 36
+     - saturated
+     - the page's saturation flag
+   * - 37
+     - length
+     - the page's length flag
+   * - 53:38
+     - page number
+     - 0 for a partition's first page after reset, one more for each page, wrapping
+   * - 55:54
+     - partition
+     - N of the partition that counted the page
+   * - 63:56
+     - 0
+     -
+
+.. list-table:: Symbol beat of a present symbol s
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Bits
+     - Field
+     - Value
+   * - 3:0
+     - length
+     - code length, 1 to 11
+   * - 14:4
+     - code
+     - canonical code, right-aligned. The code's first bit on the wire is bit 4 + length - 1.
+   * - 26:15
+     - q
+     - normalized count, 1 to 2,048
+   * - 37:27
+     - start
+     - starting state, 0 to 2,047
+   * - 63:38
+     - 0
+     -
+
+The beat of an absent symbol is all zero. Every field follows Colborne-ETB table algorithms
+for a page with one present symbol or with T up to 419,430, which includes every page of at
+most 32,768 beats. For a larger total, which only a page with the length flag can reach,
+the header, q and start are defined and the length and code fields are not.
+
+
+Row bus
+=======
+
+row_out_valid equals row_in_valid two clk edges earlier, at every edge and whatever the
+state of rst_n. row_out_data equals row_in_data two edges earlier whenever row_out_valid is
+high, and has no meaning otherwise. The bus has no ready and no reset. Two edges with
+row_in_valid low define row_out_valid after power-up or after scan shift.
+
+
+APB
+===
+
+The APB port is a zero-wait-state APB3 slave. A transfer completes in its access phase
+(apb_psel, apb_penable and apb_pready high). apb_pready is a register that is high whenever
+the APB unit is not in reset. apb_prdata and apb_pslverr are registers loaded at the edge
+that ends the setup phase, and apb_prdata is 0 in a write. A write takes effect at the edge
+that completes it. apb_paddr[11:2] selects a word.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 18 8 16 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4554_4201
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - bit 0 BIST_REQ. Other bits read 0 and ignore writes.
+   * - 0x008
+     - STATUS
+     - RO
+     - (state of the core)
+     - bit 0 BIST_ACK, bit 1 BIST_BUSY, bit 2 CORE_RESET, bit 3 BIST_FAIL, others 0
+   * - 0x00C
+     - BIST_FAIL_HIST
+     - RO
+     - 0
+     - bit 8N+k set when the macro of lane k in partition N failed
+   * - 0x010
+     - BIST_FAIL_TOP
+     - RO
+     - 0
+     - bits 3:0 staging macros 0 to 3, bit 4 sort list, bit 5 merge list, bit 6 table
+       buffer 0, bit 7 table buffer 1, others 0
+
+A read of any other address returns 0 with apb_pslverr high. A write to any other address
+or to a read-only register is ignored with apb_pslverr high.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Bit
+     - Name
+     - Set while
+   * - 0
+     - BIST_ACK
+     - BIST has finished and the fail registers are valid
+   * - 1
+     - BIST_BUSY
+     - the core has seen BIST_REQ and is waiting for its macros to empty or testing, until
+       BIST_ACK rises
+   * - 2
+     - CORE_RESET
+     - the top units' reset leaf is low
+   * - 3
+     - BIST_FAIL
+     - BIST_ACK is set and any of the 40 fail bits is set
+
+BIST_ACK, BIST_BUSY and CORE_RESET pass from clk to apb_clk through two flops, so a change
+in the core shows in STATUS within three apb_clk cycles. BIST_FAIL, BIST_FAIL_HIST and
+BIST_FAIL_TOP read 0 while BIST_ACK reads 0.
+
+
+BIST
+====
+
+BIST runs March C- on all 40 macros with a four-phase handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Software
+     - Core
+   * - 1
+     - writes CTRL.BIST_REQ = 1
+     - sees the request through a synchronizer, sets BIST_BUSY and raises bist_run to every
+       partition
+   * - 2
+     - reads STATUS until BIST_ACK = 1
+     - Each partition finishes the page in progress, drains it, runs its engine and its
+       clear, and raises bist_done. When every partition is done and the staging units,
+       the builder and the table link are empty, the top's engine runs on the top's 8
+       macros. Then BIST_ACK rises, BIST_BUSY falls and the fail bits hold.
+   * - 3
+     - reads STATUS.BIST_FAIL and the two fail registers
+     - holds the fail bits
+   * - 4
+     - writes CTRL.BIST_REQ = 0
+     - drops BIST_ACK and then bist_run, and the partitions accept pages again
+   * - 5
+     - reads STATUS until BIST_ACK = 0 before another request
+     -
+
+The table link must be able to send for step 2 to end, so a BIST run waits while the page
+encoder holds tbl_ready low. BIST leaves every staging unit and table buffer empty and every
+lane macro clear, and the page numbers continue.
+
+
+Resets at the pins
+==================
+
+Edges are rising edges of the reset's own clock, counted from the first edge after the pin
+changes.
+
+.. list-table:: rst_n asserted
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - At the pins
+   * - 1 to 4
+     - Nothing changes. Transfers on the ingest ports and the table link complete as usual.
+   * - 5
+     - pgN_ready and tbl_valid fall. A transfer at this edge still completes, and its beat
+       belongs to the state that the reset discards.
+   * - 6 on
+     - No transfer completes on the ingest ports or the table link while rst_n stays low.
+       The row bus and the APB port carry on.
+
+.. list-table:: rst_n released
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - At the pins
+   * - 4
+     - The reset tree's leaves rise, and each partition starts its 64-cycle clear.
+   * - up to 68
+     - pgN_ready stays low.
+   * - by 80
+     - pgN_ready is high if pgN_valid is high, and the first beat offered is accepted and
+       counted.
+   * - later
+     - tbl_valid stays low until the first table after reset is finished. A table that was
+       on the link when rst_n fell ends without tbl_last, and the next beat on the link is a
+       header.
+
+.. list-table:: apb_rst_n asserted and released
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - At the pins
+   * - 1 and 2
+     - Transfers complete as usual.
+   * - 3 after assertion
+     - apb_pready falls. A transfer in its access phase at this edge completes, and later
+       access phases wait for apb_pready.
+   * - 4 after assertion
+     - CTRL is 0.
+   * - 3 after release
+     - apb_pready rises.
+   * - 4 after release
+     - The first transfer can complete, with correct read data and error.
+
+A transfer that waits in its access phase through an APB reset completes after release. A
+write in it takes effect, and read data are not defined.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Bytes of one lane that hit the same word or the same bin in consecutive cycles
+     - The lane forwards its last written word, and every byte is counted. pgN_ready does
+       not fall for it.
+   * - Bytes of one value in different lanes of a beat
+     - Each lane counts its own byte, and the drain adds the lanes.
+   * - A new page against the drain or the clear
+     - pgN_ready is low, and the beat waits until the histogram is clear.
+   * - Counts of a partition whose staging macro still holds its previous page
+     - cnt_ready is low, the drain stalls with its count held, and pgN_ready stays low until
+       the drain ends.
+   * - Staged pages of several partitions
+     - The builder serves them round-robin, starting after the partition that it served
+       last. After reset the search starts at partition 0.
+   * - A staged page while both table buffers are full (tbl_ready held low)
+     - The builder waits until a buffer has been sent and then starts the page.
+   * - Tables of different partitions on the link
+     - They leave in order of completion, which is the builder's service order.
+   * - APB access while the core is in reset
+     - The access completes as usual. STATUS reads CORE_RESET = 1 and BIST_ACK = BIST_BUSY =
+       0, and the fail registers read 0. A write of BIST_REQ = 1 is held, and the core runs
+       BIST after its release and clear.
+   * - BIST_REQ during a page, a drain or a table build
+     - The page in progress is completed, drained, built and sent before the top's engine
+       starts. A partition's engine starts after its own drain. Pages not yet started wait
+       until BIST has ended.
+   * - rst_n during BIST
+     - BIST is abandoned. If BIST_REQ is still 1, it runs again after the release and the
+       clear.
+   * - apb_rst_n during BIST
+     - The core finishes the run, then sees BIST_REQ low and drops BIST_ACK.
+   * - rst_n against a transfer
+     - Transfers at edges 1 to 5 after rst_n falls complete, and none at a later edge while
+       rst_n is low.
+   * - Row bus against any other traffic or reset
+     - No interaction.
