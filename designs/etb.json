@@ -57,8 +57,20 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=idle",
+      "+test=one_partition",
+      "+test=bist",
+      "+test=pages",
+      "+test=buffers",
+      "+test=long_pages",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=random_start +seed=3 +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/etb_model_pkg.sv",
