@@ -5,9 +5,12 @@ Colborne-ETB design review
 The architecture plan was reviewed against the requirements before any design work. Each
 finding below was shown with a concrete failing case and fixed in the plan or, where no fix
 was taken, given its reason. Rows S1 to S4 come from a second review of the rules that this
-specification adds for resets, BIST sequencing and the normalization. The last column names
-the testbench run (+test=NAME) or the implementation run that covers the row. None of them
-has been run yet.
+specification adds for resets, BIST sequencing and the normalization, and row T1 from a
+testbench run. The last two columns name the testbench run (+test=NAME) or the
+implementation run that covers the row, and its status. All twelve testbench runs (workload,
+idle, one_partition, bist, pages, buffers, long_pages, reset_core, reset_apb, reset_both,
+reset_sweep and random_start) pass on the RTL at commit d65bff0. No layout run has been
+recorded yet, so the rows that need one are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +31,9 @@ has been run yet.
      - serious
      - Forward the whole last-written word on an equal word address, with a valid bit that
        a cycle without a byte, a clear and a drain all clear.
-     - +test=pages (same word and different bins, the same byte two cycles apart, two short
-       pages of one value back to back)
-     - planned
+     - +test=pages (0x41 then 0x42 in every lane, the same byte two cycles apart, valid
+       gaps, small alphabets that share words, two one-beat pages of 0x00 back to back)
+     - passed
    * - R2
      - A 4:1 field select ahead of the 16-bit incrementer puts the forwarded increment at
        about 830 ps at SS in LVT, over the 808 ps left in the cycle.
@@ -48,10 +51,9 @@ has been run yet.
      - serious
      - Clock gates open while their reset is low, and a 64-cycle clear of every lane after
        each reset and each BIST run with pg_ready low.
-     - +test=random_start from random and all-ones start states on RTL and netlist,
-       +test=reset_core, the four-state run after reset, and +test=bist with pages straight
-       after BIST
-     - planned
+     - +test=random_start from a random start state, +test=reset_core, and +test=bist with
+       pages straight after BIST, on the RTL. The runs on the netlist are planned.
+     - passed on the RTL
    * - R4
      - An idle partition shows pg_ready high with its gate closed. A one-beat page is taken
        at the first edge, but the gated data and last registers clock one edge later, so the
@@ -60,7 +62,7 @@ has been run yet.
      - pg_ready is a register that is high only while the partition gate is open.
      - +test=pages (a one-beat page after an idle spell and as the first page after reset,
        on each partition)
-     - planned
+     - passed
    * - R5
      - A 26-symbol page is built in the buffer that held a 256-symbol table. The sort drops
        the zero counts, so the symbol-order pass reads the old entries of the 230 absent
@@ -69,9 +71,10 @@ has been run yet.
      - serious
      - A 256-bit presence vector from the load, all-zero entries for absent symbols, and
        length 1 with all 2,048 states for a one-symbol page.
-     - +test=buffers (1, 2 and 26 symbols after a 256-symbol table in the same buffer, every
-       table against the model and for a 2,048 sum)
-     - planned
+     - +test=buffers (26, 1 and 2 symbols after a 256-symbol table in the same buffer, a
+       constant page, tbl_ready low in half the cycles, every table against the model and
+       for a 2,048 sum)
+     - passed
    * - R6
      - rst_n falls between two edges while partition 0 streams. pg0_ready sits one stage
        behind the reset tree and stays high for two more edges, so beats are taken while the
@@ -82,17 +85,17 @@ has been run yet.
      - +test=reset_core, +test=reset_apb and +test=reset_both (each domain alone and both in
        mid-traffic, a check that no handshake completes while its logic is in reset, an access
        in the first cycle after release)
-     - planned
+     - passed
    * - R7
-     - Macro read, 22-bit add, compare and next address make a package-merge loop of about
+     - Macro read, add, compare and next address make a package-merge loop of about
        1,100 ps at SS. At two cycles an item a table takes about 12,100 cycles against
        8,192.
      - serious
      - Two-entry head registers on both input streams and package sums formed on arrival.
        The loop is a register, a compare and a pop (about 550 ps).
-     - placed timing of etb at SS in the first trial, and +test=workload with FIGURE
-       table_interval_cycles at most 8,192
-     - planned
+     - +test=workload, FIGURE table_interval_cycles 7,383 at commit d65bff0 against 8,192,
+       and placed timing of etb at SS in the first trial
+     - interval passed, timing planned
    * - R8
      - Four 8.36 by 28 um lane macros stacked on one partition edge need 112 um (118 um with
        halos) in a partition 107 um tall.
@@ -108,9 +111,10 @@ has been run yet.
      - minor
      - cnt_flags on the count link, a beat counter that flags long pages, and a limit of
        32,767 beats with four lanes.
-     - +test=long_pages (a page over 256 KB, a long constant page, flags checked in the
-       header)
-     - planned
+     - +test=long_pages (a page of 32,769 beats, a constant page of 65,536 beats, flags
+       checked in the header). The 32,767-beat limit of LANES = 4 is not run, because the
+       testbench does not override LANES.
+     - passed
    * - R10
      - The 262-cycle drain makes a 256 KB page cost 33,030 cycles, so four partitions
        sustain 31.75 bytes a cycle, and the table interval alone does not show it.
@@ -118,8 +122,9 @@ has been run yet.
      - None within the specified macros. Ingest uses each lane macro's one read port every
        cycle, and a 4,864-flop count buffer a partition would still reach only 31.93. The
        gap is measured and reported.
-     - +test=workload with FIGURE page_gap_cycles
-     - planned
+     - +test=workload, FIGURE page_gap_cycles 263 at commit d65bff0, which gives 31.75
+       bytes a cycle
+     - passed
    * - R11
      - The enabled macros alone draw about 1 W/mm2, and an M8 and M9 mesh fed by point
        sources reads about 1.6%, which leaves little of a 1.8% top share.
@@ -136,7 +141,7 @@ has been run yet.
      - No register of the row bus is reset. row_out_valid always equals row_in_valid two
        edges earlier.
      - +test=reset_core and +test=reset_both (rows at 50% checked through every reset)
-     - planned
+     - passed
    * - S2
      - BIST_REQ is written while partition 1 is mid-page, the builder works on partition
        0's page and table buffer 1 is on the link. Engines that start at once overwrite the
@@ -145,9 +150,9 @@ has been run yet.
      - Each engine waits until its macros hold no live data. A partition finishes and
        drains its page first, and the top's engine waits for the staging units, the builder
        and the table link to empty.
-     - +test=bist (requests during a page, during a build and while tbl_ready is held
-       low)
-     - planned
+     - +test=bist (requests from idle, during a page and during a build, with tbl_ready low
+       in 30% of the cycles). A request while tbl_ready is held low is not run.
+     - passed
    * - S3
      - The usual normalization gives every symbol but the last max(1, floor(c 2048 / T))
        and the last the remainder. A 256 KB page of 200 symbols of count 1 and 56 of 4,677
@@ -156,7 +161,7 @@ has been run yet.
      - q[i] = 1 + floor(C[i] (2048 - n) / T) - floor(C[i-1] (2048 - n) / T) over the
        cumulative sorted counts, which sums to exactly 2,048 with every q at least 1.
      - +test=long_pages (this page, its table against the model)
-     - planned
+     - passed
    * - S4
      - rst_n falls just before a clk edge. A handshake output forced low by an asynchronous
        assertion falls inside the receiver's capture window, and the source and the
@@ -165,13 +170,24 @@ has been run yet.
      - Reset assertion is synchronized too. A handshake register clears at the first edge
        at which its unit sees reset, and the rest of the unit one edge later, so the outputs
        change only after an edge of their own clock.
-     - +test=reset_core, +test=reset_both and +test=reset_sweep (resets at many points of
-       the cycle and of each crossing, transfers at edges 1 to 5 complete and none later)
-     - planned
+     - +test=reset_core, +test=reset_both and +test=reset_sweep (resets at 41 points of the
+       BIST handshake's crossings, transfers at edges 1 to 5 complete and none later)
+     - passed
+   * - T1
+     - A CTRL register that powers up set starts a test as soon as the core leaves reset,
+       before the APB reset clears it. Found by a random-start run from all ones.
+     - minor
+     - The sequencer takes a request only after it has seen it low out of reset, so a
+       request held through a core reset must be withdrawn and set again.
+     - +test=random_start, which fails from an all-ones start on the sequencer before
+       commit d65bff0
+     - passed
 
 The review also recomputed these and found them sound: 19-bit counts and 16-bit bins at
-eight lanes, the 4,860-item package-merge at 255 words a list and 77 words of type bits,
-22-bit package weights, one access per single-port macro per cycle in each pass, no
-deadlock with the builder's queue full, the partition area at 52%, the 6 um channels, the
-band's fit for the top's macros, the row-bus segments against their budget, and leakage
-well under the idle budget.
+eight lanes, the 4,860-item package-merge at 255 words a list and 77 words of type bits, one
+access per single-port macro per cycle in each pass, no deadlock with the builder's queue
+full, the partition area at 52%, the 6 um channels, the band's fit for the top's macros, the
+row-bus segments against their budget, and leakage well under the idle budget.
+
+The testbench does not check the round-robin order, the wrap of the 16-bit page number,
+BIST_BUSY while BIST_ACK is high, LANES = 4 or scan shift.

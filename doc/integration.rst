@@ -47,7 +47,7 @@ Clocks and resets
   them.
 * rst_n and apb_rst_n are active low and may be asserted and released at any time, with
   their clocks running, for at least the minimum lengths of the specification's section
-  Resets. Either can be asserted alone.
+  Resets. Either can be asserted alone, and no order is required between them.
 * scan_en and scan_mode are held at 0 in func and at 1 in shift.
 
 After rst_n is released each partition clears its histogram with pgN_ready low. The cycle

@@ -275,17 +275,19 @@ is counted, so a page counts 8 bytes a beat. The order of bytes within a page do
 affect its table. A page is in progress from the edge that accepts its first beat to the
 edge that accepts its last.
 
-* While a page is in progress pgN_ready is high in every cycle, unless rst_n is asserted.
-  The source may therefore send one beat a cycle.
-* pgN_ready falls at the edge that accepts the last beat and stays low through the drain,
-  whose length is derived in the specification's section Throughput. No beat is accepted
-  before the partition's histogram is clear again.
-* Outside a page pgN_ready may be high or low. After an idle spell the first beat is
-  accepted no later than the third edge at which pgN_valid is high, unless a drain, a clear,
-  BIST or reset holds pgN_ready low.
-* A page of more than 32,768 beats sets the length flag from its 32,769th beat on. Counting
-  goes on, and a byte that hits a bin holding 65,535 in its lane is dropped and sets the
-  saturation flag. Within 32,768 beats no bin can saturate.
+* While a page is in progress pgN_ready is high in every cycle, whether pgN_valid is high or
+  not, unless rst_n is asserted. The source may therefore send one beat a cycle.
+* pgN_ready falls at the edge that accepts the last beat. It rises again only after the
+  page's last count has reached its staging unit, 263 cycles later when that unit is free
+  (the specification's section Drain) and later while it still holds the previous page.
+* Outside a page pgN_ready rises at the first edge at which pgN_valid is high and falls at
+  the first edge at which pgN_valid is low. The first beat of a page is therefore accepted
+  at the second edge at which pgN_valid is high, unless a drain, a clear, BIST or reset
+  holds pgN_ready low.
+* A page of more than 32,768 beats sets the length flag when its 32,769th beat is accepted.
+  Counting goes on, and a byte that hits a bin already holding 65,535 in its lane is lost
+  and sets the saturation flag. A bin that reaches exactly 65,535 does not set it. Within
+  32,768 beats no bin can saturate.
 
 With LANES = 4 a beat takes two cycles, pg_ready is low in the second, and the page limit is
 32,767 beats.
@@ -296,7 +298,8 @@ Count link
 
 The count link runs from each partition's south edge to its staging unit. A page gives 256
 beats, and beat s carries the count of symbol s (cnt_data, 0 to 524,280). cnt_last and the
-page's flags are on beat 255. cnt_valid is a register, and a beat holds until accepted.
+page's flags are on beat 255, and the flags clear once it is accepted. cnt_valid is a
+register, and a beat holds until accepted.
 
 cnt_ready is high while the staging macro is free and stays high from the first to the
 last beat of a page. It falls at the edge that accepts cnt_last and rises again when the
@@ -364,9 +367,7 @@ they were finished.
      -
 
 The beat of an absent symbol is all zero. Every field follows Colborne-ETB table algorithms
-for a page with one present symbol or with T up to 419,430, which includes every page of at
-most 32,768 beats. For a larger total, which only a page with the length flag can reach,
-the header, q and start are defined and the length and code fields are not.
+for every page, including a page with the length or the saturation flag.
 
 
 Row bus
@@ -383,9 +384,12 @@ APB
 
 The APB port is a zero-wait-state APB3 slave. A transfer completes in its access phase
 (apb_psel, apb_penable and apb_pready high). apb_pready is a register that is high whenever
-the APB unit is not in reset. apb_prdata and apb_pslverr are registers loaded at the edge
-that ends the setup phase, and apb_prdata is 0 in a write. A write takes effect at the edge
-that completes it. apb_paddr[11:2] selects a word.
+the APB unit is not in reset. apb_prdata and apb_pslverr are registers loaded at every edge
+at which apb_psel is high and no transfer completes, which is the end of the setup phase and
+of every access phase that waits for apb_pready. They hold their value between such edges,
+so a read returns the register as it stood one apb_clk cycle before the completing edge. In
+a write apb_prdata carries the addressed register's read value and has no meaning. A write
+takes effect at the edge that completes it. apb_paddr[11:2] selects a word.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -438,8 +442,8 @@ or to a read-only register is ignored with apb_pslverr high.
      - BIST has finished and the fail registers are valid
    * - 1
      - BIST_BUSY
-     - the core has seen BIST_REQ and is waiting for its macros to empty or testing, until
-       BIST_ACK rises
+     - the core has taken BIST_REQ and is waiting for its macros to empty or testing, until
+       BIST_ACK rises or the run ends without it
    * - 2
      - CORE_RESET
      - the top units' reset leaf is low
@@ -447,9 +451,13 @@ or to a read-only register is ignored with apb_pslverr high.
      - BIST_FAIL
      - BIST_ACK is set and any of the 40 fail bits is set
 
-BIST_ACK, BIST_BUSY and CORE_RESET pass from clk to apb_clk through two flops, so a change
-in the core shows in STATUS within three apb_clk cycles. BIST_FAIL, BIST_FAIL_HIST and
-BIST_FAIL_TOP read 0 while BIST_ACK reads 0.
+BIST_ACK, BIST_BUSY and CORE_RESET each pass from clk to apb_clk through two flops, so a
+change in the core reaches STATUS at the second or third apb_clk edge after it. They cross
+separately, and a read made as BIST_BUSY falls and BIST_ACK rises can show both set or
+both clear. A core reset of the minimum length sets CORE_RESET for at least one apb_clk
+cycle, which a read sees only if its setup phase ends in that cycle. Polling is sure to see
+a core reset only if it lasts more than two apb_clk periods (24 clk cycles). BIST_FAIL,
+BIST_FAIL_HIST and BIST_FAIL_TOP read 0 while BIST_ACK reads 0.
 
 
 BIST
@@ -466,27 +474,39 @@ BIST runs March C- on all 40 macros with a four-phase handshake.
      - Core
    * - 1
      - writes CTRL.BIST_REQ = 1
-     - sees the request through a synchronizer, sets BIST_BUSY and raises bist_run to every
-       partition
+     - sees the request through a synchronizer. If the request is armed and no partition
+       still shows bist_done, the core sets BIST_BUSY and raises bist_run to every partition.
    * - 2
      - reads STATUS until BIST_ACK = 1
      - Each partition finishes the page in progress, drains it, runs its engine and its
        clear, and raises bist_done. When every partition is done and the staging units,
        the builder and the table link are empty, the top's engine runs on the top's 8
-       macros. Then BIST_ACK rises, BIST_BUSY falls and the fail bits hold.
+       macros. Then BIST_ACK rises and BIST_BUSY falls at the same edge, and the fail bits
+       hold.
    * - 3
      - reads STATUS.BIST_FAIL and the two fail registers
      - holds the fail bits
    * - 4
      - writes CTRL.BIST_REQ = 0
-     - drops BIST_ACK and then bist_run, and the partitions accept pages again
+     - drops BIST_ACK and bist_run at the same edge, and the partitions accept pages again
    * - 5
      - reads STATUS until BIST_ACK = 0 before another request
      -
 
+A request is armed once the core has seen BIST_REQ low after leaving its own reset, and
+each start disarms it. A request that is already set when the core leaves reset, or that is
+held through a core reset, therefore starts nothing, and a CTRL register that powers up set
+cannot start a test before the APB reset clears it. After a core reset software writes
+BIST_REQ = 0 and then BIST_REQ = 1 once STATUS.CORE_RESET reads 0.
+
+If BIST_REQ falls during a run, by a write or by an APB reset, the run goes on to its end
+and stops without BIST_ACK. BIST_BUSY and bist_run then fall, and the fail registers read 0.
+
 The table link must be able to send for step 2 to end, so a BIST run waits while the page
-encoder holds tbl_ready low. BIST leaves every staging unit and table buffer empty and every
-lane macro clear, and the page numbers continue.
+encoder holds tbl_ready low. A page that never ends (no pgN_last) holds it too. The core
+waits with BIST_BUSY set and no time-out, and only a core reset ends the wait. BIST leaves
+every staging unit and table buffer empty and every lane macro clear, and the page numbers
+continue.
 
 
 Resets at the pins
@@ -517,12 +537,12 @@ changes.
    * - Edge
      - At the pins
    * - 4
-     - The reset tree's leaves rise, and each partition starts its 64-cycle clear.
-   * - up to 68
-     - pgN_ready stays low.
-   * - by 80
-     - pgN_ready is high if pgN_valid is high, and the first beat offered is accepted and
-       counted.
+     - The reset tree's leaves rise.
+   * - 5 to 69
+     - The partitions clear their histograms, and pgN_ready stays low.
+   * - 70
+     - pgN_ready rises if pgN_valid is high. The first beat offered is accepted at edge 71
+       and counted.
    * - later
      - tbl_valid stays low until the first table after reset is finished. A table that was
        on the link when rst_n fell ends without tbl_last, and the next beat on the link is a
@@ -546,8 +566,9 @@ changes.
    * - 4 after release
      - The first transfer can complete, with correct read data and error.
 
-A transfer that waits in its access phase through an APB reset completes after release. A
-write in it takes effect, and read data are not defined.
+A transfer that waits in its access phase through an APB reset completes at edge 4 after
+release. A write in it takes effect, and a read returns the register as it stood at edge 3
+after release.
 
 
 Where requests meet
@@ -573,22 +594,24 @@ Where requests meet
      - The builder serves them round-robin, starting after the partition that it served
        last. After reset the search starts at partition 0.
    * - A staged page while both table buffers are full (tbl_ready held low)
-     - The builder waits until a buffer has been sent and then starts the page.
+     - The builder uses the buffers strictly in turn. It waits until the next one has been
+       sent and then starts the page.
    * - Tables of different partitions on the link
      - They leave in order of completion, which is the builder's service order.
    * - APB access while the core is in reset
      - The access completes as usual. STATUS reads CORE_RESET = 1 and BIST_ACK = BIST_BUSY =
-       0, and the fail registers read 0. A write of BIST_REQ = 1 is held, and the core runs
-       BIST after its release and clear.
+       0, and the fail registers read 0. A BIST_REQ = 1 written then is held in CTRL and
+       starts no test.
    * - BIST_REQ during a page, a drain or a table build
      - The page in progress is completed, drained, built and sent before the top's engine
        starts. A partition's engine starts after its own drain. Pages not yet started wait
        until BIST has ended.
    * - rst_n during BIST
-     - BIST is abandoned. If BIST_REQ is still 1, it runs again after the release and the
-       clear.
+     - BIST is abandoned. A BIST_REQ still set starts no new run until it is written to 0
+       and to 1 again.
    * - apb_rst_n during BIST
-     - The core finishes the run, then sees BIST_REQ low and drops BIST_ACK.
+     - The core finishes the run and stops without BIST_ACK. If BIST_ACK was already set, it
+       falls with bist_run.
    * - rst_n against a transfer
      - Transfers at edges 1 to 5 after rst_n falls complete, and none at a later edge while
        rst_n is low.

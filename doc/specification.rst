@@ -39,28 +39,25 @@ table path.
 Levels and units
 ================
 
-The partition is hardened once and placed four times in the same orientation (R0).
-Together the levels hold about 109,000 cells and 40 macros at the first estimate.
+The partition is hardened once and placed four times in the same orientation (R0). The
+cell counts of both levels are given in section Floorplan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 16 22 36
+   :widths: 14 12 20 54
 
    * - Level
      - Module
      - Instances
-     - First estimate
      - Macros
    * - top
      - etb
      - 1
-     - 17,000 cells of its own
      - 4 fakeram7_256x32 (staging), 4 fakeram_256x64 (sort list, merge list, table
        buffers 0 and 1)
    * - partition
      - etb_hist
      - u_hist0 to u_hist3
-     - 23,000 cells each
      - 8 fakeregfile_64x64 (one a lane)
 
 .. list-table::
@@ -90,20 +87,23 @@ Together the levels hold about 109,000 cells and 40 macros at the first estimate
      - holds the staging units, the builder units, the table output and the top's 8 macros
    * - etb_stage (4)
      - top, in etb_builder
-     - stages one partition's counts, sums the page total, counts present symbols, records
-       the presence vector, numbers the page and queues it
+     - stages one partition's counts, sums the page total, counts present symbols, numbers
+       the page and offers it to the builder
    * - etb_sort
      - top, in etb_builder
      - loads a staged page and sorts the present symbols by merge sort
+   * - etb_presence
+     - top, in etb_builder
+     - the presence vector of the page being built, recorded during the load
    * - etb_pmerge
      - top, in etb_builder
      - package-merge over 11 levels and the selection that gives the code lengths
    * - etb_tans
      - top, in etb_builder
-     - normalized counts and starting states
+     - normalized counts, in sorted order
    * - etb_canon
      - top, in etb_builder
-     - canonical codes
+     - canonical codes, starting states and table entries, in symbol order
    * - etb_tblout
      - top, in etb_builder
      - the two table buffers and the table link
@@ -158,7 +158,7 @@ Clocks and modes
    * - shift
      - 1
      - 1
-     - bypassed, the leaves follow the pins
+     - bypassed
      - held open through their test enable
 
 Uncertainty is 25 ps for setup and 8 ps for hold in both modes. Setup and hold are closed at
@@ -188,31 +188,36 @@ destination. There is a leaf for each partition (u_histN.rst_n) and one for the 
 The leaves have equal depth, so partitions and top units enter and leave reset at the same
 edge, four edges after the pin. apb_rst_n passes through an etb_sync in apb_clk to the APB
 unit. In shift mode one mux per tree, selected by scan_mode, passes the pin in place of the
-synchronizer's output.
+synchronizer's output, so the core leaves follow the pin two edges later and the APB unit
+takes the pin directly.
 
 Inside a unit, each register that drives a valid or a ready of a port or a link is cleared
 at the first edge at which the unit sees its reset low. Every other register with a reset
 is cleared one edge later, from a one-flop copy of the reset. A handshake therefore closes
 at an edge of its own clock, and the logic behind it still runs in the cycle in which it
-closes. Every clock gate is held open while its unit's reset is low, to let the synchronous
-resets reach the registers behind it.
+closes. Every clock gate with a reset behind it is held open while its unit's reset is low,
+to let the synchronous resets reach the registers behind it. The row bus has no reset, and
+its gates follow their valids only.
 
 Each reset alone
 ----------------
 
 Core reset alone (rst_n low, apb_rst_n high)
-   Pages in progress, drains, staged counts, tables being built and tables on the link are
-   discarded. The row bus is not reset and keeps passing rows. The APB unit keeps its
-   registers and answers, and STATUS shows the core in reset. A BIST run in progress is
-   abandoned. If BIST_REQ is still set after release, the core runs BIST again from the
-   start. After release each partition clears its lane macros with pg_ready low.
+   Pages in progress, drains, staged pages, the table being built, both buffered tables and
+   a table partly sent on the link are discarded. The row bus is not reset and keeps passing
+   rows. The APB unit keeps its registers and answers, and STATUS shows the core in reset. A
+   BIST run in progress is abandoned, and a BIST_REQ held through the reset starts no new
+   run (section BIST sequencer). After release each partition clears its lane macros with
+   pg_ready low, the page numbers start again from 0, and the builder serves partition 0
+   first and builds into table buffer 0 first.
 
 APB reset alone (apb_rst_n low, rst_n high)
    CTRL clears, so BIST_REQ falls. The core keeps running. A BIST run that has started runs
-   to its end and then sees the request low.
+   to its end and returns to idle without an acknowledge.
 
 Both resets
-   Each domain behaves as when it is reset alone. The order of the two releases is free.
+   Each domain behaves as when it is reset alone. No order is required between rst_n and
+   apb_rst_n, at assertion or at release.
 
 Minimum lengths
 ---------------
@@ -229,10 +234,10 @@ Minimum lengths
      - The synchronizer takes 2 edges, the tree stage 1 and the leaves 1. The port
        registers clear at edge 5 and every other register at edge 6. The gate latches are
        transparent while clk is low, so a gate whose enable includes the leaf opens for
-       edge 5 and adds no cycle. The leaf stays low as long as the pin, and STATUS must see
-       it through a two-flop synchronizer in apb_clk, which needs the level held for more
-       than one 10 ns period plus the flop's capture window. 13 cycles (10.8 ns) would do,
-       and 16 cycles (13.3 ns) give a margin.
+       edge 5 and adds no cycle. The leaf stays low as long as the pin, and the
+       STATUS.CORE_RESET synchronizer in apb_clk catches it only if it is held for more than
+       one 10 ns period plus the flop's capture window. 13 cycles (10.8 ns) would do, and 16
+       cycles (13.3 ns) give a margin.
    * - apb_rst_n
      - 4 apb_clk cycles, with apb_clk running
      - The synchronizer takes 2 edges, pready clears at edge 3 and the other registers at
@@ -253,22 +258,27 @@ Clock gating and macro enables
    * - Gate
      - Open while
    * - partition (one in each etb_hist)
-     - reset, a page, a drain, a clear, BIST, or the captured pg_valid
-   * - lane (LANES in each etb_hist, below the partition gate)
-     - reset, the lane has a byte to read or write, a drain, a clear, or BIST
-   * - each etb_stage, etb_sort, etb_pmerge, etb_canon, etb_tans and etb_tblout
+     - reset, pg_ready, a page or a beat in flight, a drain, a clear, BIST or the copy of
+       bist_run, or the clearing of the page's flags
+   * - lane (LANES in each etb_hist, on the free clock beside the partition gate)
+     - reset, a byte, a pending write, a drain, a clear, BIST, or the clearing of the flags
+   * - each etb_stage and etb_tblout, and the etb_sort, etb_pmerge, etb_tans, etb_canon and
+       etb_presence gates in etb_builder
      - reset, the unit has work, or test_sel (the top's BIST) is high
+   * - the top's March C- engine in etb_bist
+     - reset, the start of the test, the test and its check
    * - each row-bus data stage
-     - that stage's input valid is high
+     - that stage's input valid is high (row_in_valid for the first stage)
 
-The register that captures pg_valid runs on the free clock, so a new page opens the
-partition gate one cycle later and no partition gate enable comes straight from a port. The
-reset tree, the APB unit, the BIST sequencer, the builder's sequencer and the two row-bus
-valid registers are small and also run on the free clock. Every gate enable comes from a
-register, and the same register drives the macro enables behind the gate. A gate at a unit's
-root is clocked ahead of the registers below it, and an enable path from those registers
-loses that tree latency from its period. The enable registers are therefore placed next to
-their gate.
+pg_ready runs on the free clock and captures pg_valid, so a new page opens the partition
+gate one cycle later and no partition gate enable comes straight from a port. The reset
+tree, the APB unit (which has no gate), the BIST sequencer, the builder's sequencer, the
+top's 8 macros and the two row-bus valid registers also run on the free clock. Every gate
+enable comes from a register, except that of the row bus's first data stage, which takes
+row_in_valid from the port, and the same register drives the macro enables behind the gate.
+A gate at a unit's root is clocked ahead of the registers below it, and an enable path from
+those registers loses that tree latency from its period. The enable registers are
+therefore placed next to their gate.
 
 A macro's enables (ce, ren, wen) are high only in a cycle that really reads or writes it.
 For a lane macro that is a byte, a drain step, a clear step or a BIST step. For the top's
@@ -285,11 +295,15 @@ Ingest
 ------
 
 A beat is accepted when pg_valid and pg_ready are both high, and byte k of the beat goes to
-lane k. pg_ready is a register that is high only while the partition gate is open and no
-reset, drain, clear or BIST holds it low. After an idle spell the captured pg_valid opens the
-gate, so the first beat waits one or two cycles instead of being lost. A page is a whole
-number of beats with pg_last on its last beat, and may not exceed 32,768 beats (256 KB). A
-beat counter sets the page's length flag for a longer page, and counting goes on.
+lane k. pg_ready is a register on the free clock whose next value depends on pg_valid,
+pg_last and bist_run. Outside a page it rises at the first edge at which pg_valid is high
+and falls at the first edge at which pg_valid is low, so the first beat of a page waits one
+cycle instead of being lost. Inside a page it stays high, with or without pg_valid, and it
+falls at the edge that accepts pg_last. Reset, a drain, a clear and BIST hold it low. While
+pg_ready is high the partition gate is open, so the beat register clocks at every edge that
+accepts a beat. A page is a whole number of beats with pg_last on its last beat, and may
+not exceed 32,768 beats (256 KB). A beat counter sets the page's length flag when beat
+32,769 is accepted, and counting goes on.
 
 Lane
 ----
@@ -297,13 +311,14 @@ Lane
 The byte's bin b addresses word b[7:2] of the lane macro on the read port, and field b[1:0]
 of that word (bits 16f+15 to 16f for field f) holds the bin. In the next cycle the word is
 updated and written back through the write port, with a write mask that covers one 16-bit
-field, one edge after the read. The lane keeps the whole 64-bit word that it wrote last, with a valid bit. When
-the next byte addresses the same word and the valid bit is set, that word replaces the read
-data. The lane thus does not depend on what the macro returns for a read and a write of one
-word at the same edge. A cycle without a byte, a clear and a drain each clear the valid bit. All four
-16-bit fields are incremented in parallel and the write mask picks one, so no select sits
-ahead of the adder. A byte that hits a bin holding 65,535 leaves it there and sets the
-page's sticky saturation flag.
+field, one edge after the read. The lane keeps the whole 64-bit word that it wrote last,
+with a valid bit. When the next byte addresses the same word and the valid bit is set, that
+word replaces the read data. The lane thus does not depend on what the macro returns for a read and a write of one
+word at the same edge. A cycle without a byte, a clear and a drain each clear the valid bit.
+All four 16-bit fields are incremented in parallel and the write mask picks one, so no
+select sits ahead of the adder. A byte that hits a bin already holding 65,535 is lost, the
+bin stays at 65,535 and the page's sticky saturation flag is set. A bin that reaches
+exactly 65,535 does not set the flag.
 
 The forwarded increment is the critical path of the partition. The 240 ps read (218 ps with
 the 10% derate), the 64-bit forward mux, a 16-bit incrementer, the saturation mux, the write
@@ -313,36 +328,54 @@ Placed timing must confirm it in the first trial.
 Drain
 -----
 
-After the last beat has been counted, pg_ready stays low until the histogram is clear
-again. Every fourth cycle the drain reads word w (0 to 63) of every lane and writes zeros to
-it through the write port. etb_hist_reduce adds each of the word's four bins over the lanes,
-and one 19-bit count leaves a cycle in symbol order 0 to 255. The count link carries the
-page's saturation and length flags on the beat of symbol 255. The drain stalls while
-cnt_ready is low.
+After the last beat has been counted, pg_ready stays low until the page's last count has
+been accepted on the count link. The drain reads word w (0 to 63) of every lane at its step
+4w and writes zeros to it through the write port one cycle later. etb_hist_reduce adds each
+of the word's four bins over the lanes, and one 19-bit count reaches the link register a
+cycle, three edges after its field is selected, in symbol order 0 to 255. The count link
+carries the page's saturation and length flags on the beat of symbol 255, and both flags
+clear once that beat is accepted. With cnt_ready high throughout, pg_ready is low for 263
+cycles from the edge that accepts the last beat.
+
+The whole drain pipeline stalls while cnt_ready is low. cnt_ready drives the enables of
+about 120 registers and the lanes' read enables without a register between, so its path
+from the staging unit must be timed to all of them.
 
 Clear
 -----
 
 After every reset release and every BIST run, the drain sequencer writes zeros to all 64
 words of every lane in 64 cycles, sends no counts and holds pg_ready low, because neither a
-reset nor an interrupted BIST leaves the macros empty.
+reset nor an interrupted BIST leaves the macros empty. No macro is enabled while the
+partition is in reset. The clear starts at the edge after the delayed copy of rst_n rises,
+so pg_ready can rise at the 66th edge after the partition's rst_n rises, and the first beat
+is accepted at the 67th edge at the earliest.
 
 BIST
 ----
 
-While bist_run is high the partition accepts no new page. A page in progress is accepted to
-its last beat and drained as usual. etb_hist_bist then runs March C- on all lane macros in
-parallel, on whole 64-bit words with all-zero and all-one backgrounds, and keeps one fail
-bit a macro. The clear follows, and bist_done rises with bist_fail valid. Both hold while
-bist_run stays high. The engine takes about 640 cycles and the clear 64.
+A page in progress when bist_run rises, or one whose first beat is accepted in the first
+cycle in which bist_run is high, is accepted to its last beat and drained as usual. From the
+second cycle of bist_run on no page starts. A copy of bist_run on the free clock opens the
+partition gate, so the test starts at least two cycles after bist_run rises. etb_hist_bist
+then runs March C- on all lane macros in parallel, on whole 64-bit words with all-zero and
+all-one backgrounds, one operation a cycle for 640 cycles, and keeps one fail bit a macro.
+The 64-cycle clear follows, and bist_done rises with bist_fail valid.
+
+bist_done falls at the first edge at which the partition sees bist_run low. If bist_run
+falls before the test ends, the test and the clear still run to their end, and bist_done is
+then high for exactly one cycle. bist_fail clears at reset and at the start of each run,
+holds until the next run, and has meaning only while bist_done is high.
 
 LANES
 -----
 
-LANES is 8 and the only other accepted value is 4, which trial synthesis may choose. With 4
-lanes a beat takes two cycles (bytes 0 to 3, then bytes 4 to 7), the partition's rate halves,
-and the page limit drops to 32,767 beats because a constant page of 32,768 beats would put
-65,536 hits in one 16-bit bin. Every figure in this document assumes 8 lanes.
+LANES is 8 and the only other accepted value is 4. With 4 lanes a beat takes two cycles.
+Bytes 0 to 3 go to the lanes in the cycle after the beat is accepted and bytes 4 to 7 in
+the next, pg_ready is low in the second cycle, and the partition's rate halves. The page
+limit drops to 32,767 beats, because a constant page of 32,768 beats would put 65,536 hits
+in one 16-bit bin, and the length flag is set from beat 32,768. cnt_data[18] and
+bist_fail[7:4] are 0. Every figure in this document assumes 8 lanes.
 
 
 Top
@@ -352,104 +385,176 @@ Staging
 -------
 
 Each etb_stage writes its partition's counts into its staging macro at the symbol's address,
-sums the page total T (27 bits), counts the present symbols n (1 to 256), records the
-256-bit presence vector, latches the flags and gives the page a 16-bit page number. cnt_ready
-is low while the macro holds a page that the builder has not released, and in reset. The
-builder releases a page after its last read of the staging macro. Each partition therefore
-has at most one page waiting.
+counts the link's beats itself, sums the page total T (27 bits), counts the present symbols n (1 to 256)
+and latches the flags. It offers the page to the builder once the last count is written.
+cnt_ready is low in reset and while the macro holds a page that the builder has not
+released, and high otherwise. The builder releases a page right after the normalized counts,
+its last read of the staging macro. Each partition therefore has at most one page waiting.
+Each stage numbers its partition's pages with a 16-bit counter that is 0 after reset and
+counts up when the builder releases a page. The builder copies the page number with the
+rest of the header when it starts the page.
 
 Builder
 -------
 
-The builder serves staged pages round-robin and builds into a free table buffer. It starts
-a page only when a buffer is free. The load reads the staged counts and drops the zero
-counts. The sort passes use the sort list and the merge list macros (two 32-bit items a
-word), and the last pass writes the sorted items back into the page's staging macro.
-Package-merge reads the leaves from the staging macro and the previous list from one list
-macro, and writes the new list into the other. The type bits of each list (leaf or package)
-go into the table buffer being built. The selection then reads the type bits, and the
-lengths and normalized counts follow in sorted order. The last pass runs in symbol order
-and writes each symbol's entry with its canonical code and starting state, writing an
-all-zero entry for every absent symbol so that no entry of an older table survives.
+The builder serves staged pages round-robin, starting after the partition that it served
+last, and with partition 0 after reset. The two table buffers are used strictly in turn,
+buffer 0 first after reset. A page starts only when the next buffer is empty and test_sel is
+low, and never in the cycle in which a table is finished.
 
-A macro read, a 22-bit add, a 22-bit compare and the next address take about 1,100 ps at
-SS, which does not fit a cycle. Both input streams of a package-merge pass are therefore
+The load reads all 256 words of the staging macro in symbol order, drops the zero counts and
+records the 256-bit presence vector. Runs of 4 items are sorted by insertion on the key
+{count, symbol}, which is unique. Bottom-up merge passes then alternate between the sort
+list and the merge list macros (two 32-bit items a word) until one run holds all n items,
+with at least one pass. The last pass writes sorted item i into word i of the page's staging
+macro (count in bits 26:8, symbol in bits 7:0) and the leaf weights into the other list
+macro.
+
+Package-merge works on 32-bit items, which hold every weight exactly (Colborne-ETB table
+algorithms, section Code lengths). A pass reads the leaves
+from the staging macro and the previous list from one list macro, and writes the new list
+into the other. The type bits of each list (1 for a leaf) go into the table buffer being
+built, and the selection reads them back 64 bits a cycle. A page with one symbol skips the
+passes.
+
+The normalized counts follow in sorted order from an exact pipelined divider, one symbol a
+cycle, and each symbol's normalized count and code length are written into the sort list at
+the symbol's address. The last pass runs in symbol order. It reads the sort list and writes
+each symbol's entry into the table buffer once, with its canonical code (from the number of
+codes of each length) and its starting state. Every symbol that the presence vector marks
+absent gets an all-zero entry, so that no entry of an older table survives.
+
+A macro read, a 32-bit add, a 32-bit compare and the next address take more than 1,100 ps
+at SS, which does not fit a cycle. Both input streams of a package-merge pass are therefore
 read ahead into two-entry head registers, and each package's sum is formed as its word
-arrives. The loop is then a register, a compare and a pop (about 550 ps), for 128
-flip-flops and two cycles of fill a pass.
+arrives. The loop is then a register, a compare and a pop.
 
-Table output, row bus, APB and BIST
------------------------------------
+The builder's idle output is a register. It is high while the sequencer is idle, no staging
+unit is receiving or holding a page and both table buffers have been sent.
+
+Table output, row bus and APB
+-----------------------------
 
 etb_tblout streams finished tables in order of completion while the builder fills the other
-buffer. etb_rowbus has two 513-bit stages (512 data bits and the valid). Each stage's data
-register is gated by its input valid, the valid registers run on the free clock, and no
-register of the row bus is reset. etb_apb holds the registers of the APB map and the
-crossings. etb_bist raises bist_run to all partitions on a request, waits until every
-partition reports bist_done and the staging units, the builder and the table link are empty,
-runs March C- on the top's 8 macros through their wrappers' test ports (about 2,560 cycles)
-and then acknowledges. Each engine thus starts only when the macros that it tests hold no
-live data.
+buffer. Its link reads are issued from registered state into a three-entry queue whose head
+drives the port, so tbl_ready reaches no macro enable. A core reset discards the staged
+pages, the table being built, both buffered tables and a table partly sent, so tbl_valid can
+fall in the middle of a table.
+
+etb_rowbus has two 513-bit stages (512 data bits and the valid). Each stage's data register
+is gated by its input valid, the valid registers run on the free clock, and no register of
+the row bus is reset. etb_apb holds the registers of the APB map and the three synchronizers
+of BIST_ACK, BIST_BUSY and CORE_RESET.
+
+BIST sequencer
+--------------
+
+etb_bist synchronizes BIST_REQ into clk and steps through the states below. Its outputs are
+registers loaded from the next state, so each changes at the edge that enters a state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 10 58
+
+   * - State
+     - bist_run
+     - BUSY
+     - ACK
+     - Next state
+   * - IDLE
+     - 0
+     - 0
+     - 0
+     - QUIESCE when the request is high and armed and every partition's bist_done is low
+   * - QUIESCE
+     - 1
+     - 1
+     - 0
+     - MARCH when every bist_done is high and the builder is idle in the same cycle
+   * - MARCH
+     - 1
+     - 1
+     - 0
+     - CHECK after the last of 2,560 test operations
+   * - CHECK
+     - 1
+     - 1
+     - 0
+     - ACK after one cycle if the request is high, else IDLE
+   * - ACK
+     - 1
+     - 0
+     - 1
+     - IDLE when the request is low
+
+A request is armed when the sequencer has seen it low since its reset and since its last
+start. CTRL powers up in an unknown state, and without this rule a CTRL register that
+powers up set would start a test as the core leaves reset, before the APB reset clears it. A
+request held through a core reset must therefore be withdrawn and set again.
+
+The top's March C- runs on all 8 macros at once through their wrappers' test ports, one
+read or one write a cycle, and each read-write element reads an address and writes it in the
+next cycle. The address counter counts up and is inverted for the two descending elements.
+The fail registers load at the edge that leaves CHECK, hold until the end of the next run,
+and clear at reset. A request that falls during a run, by a write or an APB reset, does not
+abort it, and the run returns from CHECK to IDLE without an acknowledge. A partition whose
+page never ends, or a builder that cannot become idle because tbl_ready is held low, keeps
+the sequencer in QUIESCE with BUSY high. There is no time-out, and only a core reset ends the
+wait. Each engine thus starts only when the macros that it tests hold no live data.
 
 
 Table-build cycle budget
 ========================
 
 The builder must finish a table every 8,192 cycles or less with all 256 symbols present. At
-n = 256 every pass moves one item a cycle.
+n = 256 every pass moves one item a cycle. The cycles below were measured in a simulation
+of etb_builder alone with 256-symbol pages.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 16 24
+   :widths: 52 14 34
 
    * - Phase
      - Cycles
      - Derivation
-   * - Load the staged counts, pre-sort runs of 8
-     - 266
-     - 256 reads and 10 of pipeline
-   * - Merge sort, 5 passes (runs of 8 to 256)
-     - 1,280
-     - 5 x 256
-   * - Package-merge, 10 passes
-     - 4,860
-     - list lengths 384, 448, 480, 496, 504, 508 and four of 510
-   * - Head fill, 2 a pass
-     - 30
-     - 15 passes
-   * - Selection from the 77 words of type bits
-     - 100
-     - one word a cycle and a few cycles a level
-   * - Lengths and normalized counts, sorted order
-     - 256
-     - one item a cycle
-   * - Canonical codes and starting states, symbol order
-     - 512
-     - a read and a write of the single-port buffer a symbol
+   * - Load, runs of 4 by insertion, 6 merge passes (runs of 4 to 256)
+     - 1,829
+     - 256 reads and 6 x 256 moves
+   * - Package-merge, 10 passes, and the selection
+     - 5,012
+     - list lengths 384, 448, 480, 496, 504, 508 and four of 510 (4,860), head fill
+       and selection
+   * - Normalized counts and lengths, sorted order
+     - 275
+     - one item a cycle and the divider's pipeline
+   * - Canonical codes, starting states and entries, symbol order
+     - 272
+     - one entry a cycle
    * - Total
-     - 7,304
-     - 888 cycles (11%) under 8,192
+     - 7,388
+     -
 
 A package-merge list holds at most 2n - 2 = 510 items, and list j holds n leaves plus half
-the items of list j + 1. The margin covers pass overheads that the figures above leave out.
-The workload run measures the interval as FIGURE table_interval_cycles.
+the items of list j + 1. In the same simulation finished tables follow each other every
+7,390 cycles on average (7,381 to 7,403). The testbench's workload run at commit d65bff0
+gives FIGURE table_interval_cycles 7,383 over 7 intervals, 809 cycles (10%) under 8,192.
 
 
 Throughput
 ==========
 
-A 256 KB page is 32,768 beats, taken at one beat a cycle. The drain then costs about 262
-cycles, 256 counts at one a cycle (limited by the staging macro's one write a cycle) and
-about 6 cycles to fill the read and reduction pipeline and to raise pg_ready again. A page
-therefore costs 33,030 cycles, and four partitions sustain 4 x 262,144 / 33,030 = 31.75
+A 256 KB page is 32,768 beats, taken at one beat a cycle. The drain then holds pg_ready low
+for the 263 cycles of section Drain, 256 counts at one a cycle (limited by the staging macro's one write a cycle)
+and 7 cycles to fill the read and reduction pipeline and to raise pg_ready again. The
+testbench's workload run at commit d65bff0 gives FIGURE page_gap_cycles 263. A page
+therefore costs 33,031 cycles, and four partitions sustain 4 x 262,144 / 33,031 = 31.75
 bytes a cycle, 0.8% below the nominal 32.
 
 The gap is accepted. Ingest uses each lane macro's one read port every cycle, so the drain
 cannot overlap a page. A 256-count buffer (4,864 flip-flops a partition) would cut the drain
 to 64 cycles and still give only 31.93 bytes a cycle. The builder is not the limit, since
-four pages take 4 x 7,304 = 29,216 cycles of building against 33,030 cycles of ingest. The
-workload run measures the longest page-end gap as FIGURE page_gap_cycles, and the sustained
-rate is stated from it.
+four pages take 4 x 7,390 = 29,560 cycles of building against 33,031 cycles of ingest. A
+page end at which the staging unit still holds the previous page keeps pg_ready low longer.
 
 
 Floorplan
@@ -467,8 +572,48 @@ unit, so no link crosses another partition.
 First sizing
 ------------
 
-These figures are the first sizing from the cell estimates. The outline is recomputed from
-the first synthesis and fixed at RTL freeze.
+The plan estimated 23,000 cells a partition and 17,000 for the top's own logic. First
+synthesis of each unit alone (833 ps, RVT and LVT cells, no scan) gives these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Unit
+     - Cells
+     - Parts
+   * - etb_hist, LANES = 8
+     - 8,291
+     - lanes about 790 each, etb_hist_reduce 1,351, etb_hist_bist 91, sequencing 515
+   * - etb_hist, LANES = 4
+     - 4,468
+     -
+   * - etb_builder
+     - 14,383
+     - etb_tans 3,424, etb_sort 2,992, etb_pmerge 2,486, etb_canon 1,221, etb_tblout
+       1,154, stages about 467 each, macro wrappers about 866, presence vector 256,
+       sequencer about 690
+   * - etb_rowbus
+     - 2,054
+     -
+   * - etb_bist
+     - 328
+     -
+   * - etb_apb
+     - 167
+     -
+   * - etb_reset
+     - 23
+     -
+
+The layout flow's synthesis on the RTL at commit d65bff0 (make synth-etb_hist and make
+synth-etb) gives 7,850 cells for the partition and 19,220 for the top, counting the top's 8
+macros and the four partition instances as cells. The top's units alone come to 16,955
+cells, close to the estimate, and the partition is well below it. LANES stays 8, the legal
+value nearest the estimate, and nothing is padded or cut to meet it.
+
+The sizing below still rests on the estimates. The outline is recomputed from the first
+synthesis and fixed at RTL freeze.
 
 A partition with cell area A_c needs (A_c + 8 x 234.1 um2) / 0.52 at 52% utilization, where
 234.1 um2 is the 8.36 by 28 um lane macro. At 23,000 cells of about 0.11 um2 this is 8,470
@@ -653,7 +798,8 @@ netlist, without the macros.
      - Target
    * - full load
      - +test=workload, the marked window of at least 10,000 cycles with all four partitions
-       streaming random bytes, tables building and the row bus toggling at 50%
+       streaming random bytes, tables building and the row bus toggling at 50%. At commit
+       d65bff0 the window is 405.254 ns to 20,396.421 ns (23,999 cycles).
      - reference
    * - idle
      - +test=idle, clocks running, no traffic, no macro enabled
@@ -696,13 +842,18 @@ This specification departs from the Colborne-ETB architecture plan in these poin
 * The row bus is not reset, where the plan forced every valid output low in reset. Its
   traffic is independent of the block, and a reset of the block must not drop the scan
   engine's rows.
-* A BIST request waits until the macros under test hold no live data, a rule that the plan
-  left open. Starting at once would destroy accepted pages, staged counts and a table on
-  the link.
+* A BIST request waits until the macros under test hold no live data, and it counts only
+  after the core has seen it low out of reset. The plan left both open. Starting at once
+  would destroy accepted pages, staged counts and a table on the link, and a request that
+  is high when the core leaves reset can come from a CTRL register that powered up set.
 * The normalized counts follow the cumulative rule of Colborne-ETB table algorithms
   (section Normalized counts). The usual one-pass rule, which gives the remainder to the
   last symbol, can make that count negative.
 * Partitions are 80 um wide, not 79 um. 79 um leaves the partition 0.2% short of its area,
   and 80 um fills the row exactly at W = 338 um.
-* The table-build budget counts two cycles of head fill a pass (7,304 cycles against the
-  plan's 7,274).
+* The builder pre-sorts runs of 4 and merges in 6 passes, where the plan had runs of 8 and
+  5 passes, and its symbol-order pass takes one cycle a symbol because the normalized counts
+  and lengths wait in the sort list. A table takes 7,388 cycles of phases against the plan's
+  7,274.
+* Package-merge items are 32 bits wide, where the plan gave 22 bits as an estimate of the
+  loop's width, so the code lengths are exact for every 27-bit page total.

@@ -13,8 +13,9 @@ Sort
 ====
 
 The present symbols are sorted in ascending order of the key {c[s], s}, count first and the
-symbol index breaking ties. This gives the sorted list of weights and symbols (w[i],
-sym[i]) for i = 0 to n - 1. Absent symbols take no part in any later step.
+symbol index breaking ties. The key is unique, so every correct sort gives the same list,
+the sorted list of weights and symbols (w[i], sym[i]) for i = 0 to n - 1. Absent symbols
+take no part in any later step.
 
 
 Code lengths
@@ -39,10 +40,10 @@ n of 2 or more they fill the code space exactly (the sum of 2^-length is 1).
 For n = 2 every list holds the two leaves, m[1] = 2 and m[j] = 0 above level 1, so both
 symbols get length 1.
 
-Each leaf occurs at most once a level inside a package, so an item of list[j] weighs at most
-(11 - j) T. The builder's weights are 22 bits wide, which holds every weight while 10 T <
-2^22, that is for T up to 419,430. Every page of at most 32,768 beats (T up to 262,144)
-lies within this.
+Each leaf occurs at most once a level inside a package, so a package of list[j] weighs at
+most (11 - j) T, and no item weighs more than 10 T. The builder's items are 32 bits wide, and
+10 T is below 2^31 for every 27-bit T, so every page gets exact lengths, including a page
+with the length or the saturation flag.
 
 
 Canonical codes
