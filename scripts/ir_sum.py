@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Summed static IR drop of the top and a partition, per rail, at a scaled load.
-
-The sign-off reports give each level's drop at the workload's power. Static
-drop scales with current, so the drops at the scaled load are the reported
-ones times the scale, and those of the two levels add on each rail.
-"""
-
 import argparse
 import hashlib
 import json
@@ -64,7 +57,9 @@ def level_drops(path, layout):
         if rail not in drops:
             fail(f"{path} gives no drop for {rail}")
     figure = report.get("figures", {}).get("ir_drop_pct")
-    if figure is None:
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if not isinstance(figure, (int, float)):
         fail(f"{path} has no figure ir_drop_pct")
     if abs(figure - max(drops.values())) > 1e-3 * max(1.0, figure):
         fail(f"{path}: ir_drop_pct {figure} is not the worst rail's drop {max(drops.values())}")
@@ -79,6 +74,7 @@ def main():
     parser.add_argument("--limit-pct", type=float, required=True)
     arguments = parser.parse_args()
 
+    # static drop scales with current, and the levels' drops add on each rail
     levels = [level_drops(report, layout) for report, layout in arguments.level]
     worst = 0.0
     problems = []

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""The kit's behavioural cell models for every threshold flavour.
-
-The kit ships them for RVT only. The LVT and SLVT cells behave alike, so each
-module is copied under the other flavours' names; the shared primitives stay
-once.
-"""
-
 import argparse
 import os
 import re
@@ -35,6 +28,7 @@ def main():
         print("FAIL kit cell models: no modules in the kit's files")
         sys.exit(1)
 
+    # the kit has RVT models only, and the other flavours behave alike
     names = set()
     with open(arguments.out + ".new", "w") as target:
         target.write("`timescale 1ns/10ps\n")

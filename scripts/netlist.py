@@ -1,5 +1,3 @@
-"""Reader for the flat structural Verilog that the layout flow writes."""
-
 import re
 
 TOKEN = re.compile(r"""
@@ -42,7 +40,6 @@ class Module:
         self.assigns = []
 
     def bits(self, name):
-        """Bits of a declared signal, most significant first."""
         if name in self.ranges:
             msb, lsb = self.ranges[name]
             step = -1 if msb >= lsb else 1
@@ -197,12 +194,11 @@ def constant_bits(word):
     elif base == "d" and digits.isdigit():
         number = int(digits)
     else:
-        return [f"1'bx"] * width
+        return ["1'bx"] * width
     return [f"1'b{(number >> index) & 1}" for index in reversed(range(width))]
 
 
 def read(paths):
-    """Modules of every file, by name; a name defined twice is an error."""
     modules = {}
     for path in paths:
         with open(path) as source:
@@ -212,24 +208,3 @@ def read(paths):
                 raise NetlistError(f"module {name} is defined twice ({path})")
             modules[name] = module
     return modules
-
-
-def pin_bits(module, pin):
-    """Bit names of a port of a module, most significant first, as in a connection."""
-    return module.bits(pin)
-
-
-def connections(instance, definition):
-    """(pin bit, net) pairs of an instance; bus pins are matched by position."""
-    pairs = []
-    for pin, nets in instance.pins.items():
-        if definition is not None and pin in definition.ranges:
-            names = definition.bits(pin)
-        elif len(nets) == 1:
-            names = [pin]
-        else:
-            raise NetlistError(f"{instance.name}: bus pin {pin} of an unknown cell {instance.cell}")
-        if len(names) != len(nets):
-            raise NetlistError(f"{instance.name}: pin {pin} has {len(names)} bits and {len(nets)} nets")
-        pairs.extend(zip(names, nets))
-    return pairs

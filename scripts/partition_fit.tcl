@@ -18,7 +18,7 @@ proc microns {value} {
   expr {double($value) / $::dbu}
 }
 
-# utilization: logic cells and macros over the core; fill, decap and taps aside
+# utilization of the core by logic cells and macros, with fill, decap and taps aside
 if {$level eq "partition"} {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -48,7 +48,7 @@ if {$level eq "partition"} {
   exit 0
 }
 
-# channels: the gap between neighbouring partitions in a row
+# channels between neighbouring partitions in a row
 set partition_cell $::env(FIT_PARTITION_CELL)
 set boxes {}
 foreach inst [$block getInsts] {

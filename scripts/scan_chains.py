@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a final netlist through every chain.
-
-The chains are traced in the netlist first, for the length and the number of
-inversions of each. A generated bench then holds the block in shift mode with
-every clock at 10 ns, pushes a flush of zeros, a marker of three ones and a
-0011 pattern into every scan_in bit at once, and the samples of scan_out are
-compared with the traced chains.
-"""
-
 import argparse
 import os
 import shlex
@@ -35,12 +26,9 @@ def buffer_kind(cell):
 
 
 class Design:
-    """Loads of every net of one module, with the traced chains of its blocks."""
 
     def __init__(self, module, modules, block_chains):
-        self.module = module
         self.loads = {}
-        self.driven = {}
         self.flops = set()
         self.block_chains = block_chains
         for instance in module.instances.values():
@@ -65,7 +53,6 @@ class Design:
         return nets[0]
 
     def successors(self, net, parity, seen):
-        """Chain elements fed from a net, through buffers, inverters and assigns."""
         if net in seen:
             return []
         seen.add(net)
@@ -87,7 +74,6 @@ class Design:
         return found
 
     def trace(self, chain):
-        """Flops, inversions and problems of the chain from scan_in[chain]."""
         net = f"scan_in[{chain}]"
         parity = 0
         length = 0
@@ -154,13 +140,16 @@ def trace_module(module, modules, block_chains):
     return chains, problems, len(design.flops)
 
 
-def input_stream(flush, pattern):
+# zeros, the marker, the chain's number and then 0011 from a phase of its own, so that
+# two chains that swap or short show in the data
+def input_stream(flush, pattern, chain):
     bits = [0] * flush + MARKER
-    bits += [(0, 0, 1, 1)[index % 4] for index in range(pattern)]
+    bits += [(chain >> index) & 1 for index in reversed(range(6))]
+    bits += [(0, 0, 1, 1)[(index + chain) % 4] for index in range(pattern)]
     return bits
 
 
-def write_bench(path, module, stream):
+def write_bench(path, module, streams):
     lines = ["`timescale 1ns/1ps", "module scan_tb;"]
     connections = []
     for port in module.ports:
@@ -190,13 +179,17 @@ def write_bench(path, module, stream):
             lines.append(f"  wire {width}scan_out;")
             connections.append(".scan_out(scan_out)")
     lines.append("  logic clock = 1'b0;")
-    lines.append(f"  logic [{len(stream) - 1}:0] stream = {len(stream)}'b{''.join(str(bit) for bit in reversed(stream))};")
+    cycles = len(streams[0])
+    lines.append(f"  logic [{cycles - 1}:0] stream [{len(streams)}];")
     lines.append(f"  {module.name} dut ({', '.join(connections)});")
     lines.append(f"  always #{PERIOD_NS // 2} clock = ~clock;")
     lines.append("  initial begin")
-    lines.append(f"    for (int cycle = 0; cycle < {len(stream)}; cycle++) begin")
+    for chain, stream in enumerate(streams):
+        lines.append(f"    stream[{chain}] = {cycles}'b{''.join(str(bit) for bit in reversed(stream))};")
+    lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
     lines.append(f"      $display(\"SAMPLE %0d %b\", cycle, scan_out);")
-    lines.append("      scan_in = {$bits(scan_in){stream[cycle]}};")
+    lines.append(f"      for (int chain = 0; chain < {len(streams)}; chain++)")
+    lines.append("        scan_in[chain] = stream[chain][cycle];")
     lines.append(f"      #{PERIOD_NS};")
     lines.append("    end")
     lines.append("    $display(\"SHIFT DONE\");")
@@ -265,34 +258,39 @@ def main():
 
     longest = max(length for length, _ in chains)
     flush = longest + 8
-    stream = input_stream(flush, longest + 40)
+    streams = [input_stream(flush, longest + 40, chain) for chain in range(len(chains))]
+    cycles = len(streams[0])
     bench = os.path.join(arguments.out, "scan_tb.sv")
-    write_bench(bench, top, stream)
+    write_bench(bench, top, streams)
     samples = simulate(arguments, bench)
-    if len(samples) != len(stream):
-        fail(f"{len(samples)} samples for {len(stream)} shift cycles")
+    if len(samples) != cycles or any(len(sample) != len(chains) for sample in samples.values()):
+        fail(f"{len(samples)} samples for {cycles} shift cycles of {len(chains)} chains")
 
     width = len(chains)
+    table = []
     for chain, (length, parity) in enumerate(chains):
-        column = [samples[cycle][width - 1 - chain] for cycle in range(len(stream))]
-        expected = [str(stream[cycle - length] ^ parity) for cycle in range(length, len(stream))]
+        stream = streams[chain]
+        column = [samples[cycle][width - 1 - chain] for cycle in range(cycles)]
+        expected = [str(stream[cycle - length] ^ parity) for cycle in range(length, cycles)]
         received = column[length:]
         resting = column[flush - 1]
         measured = None
-        for cycle in range(flush, len(stream) - 2):
+        for cycle in range(flush, cycles - 2):
             if resting in "01" and all(column[cycle + step] not in (resting, "x", "z") for step in range(3)):
                 measured = cycle - flush
                 break
         state = "ok" if received == expected else "wrong data"
         seen = "none" if measured is None else str(measured)
-        print(f"  chain {chain}: {length} flops, {parity} inversion parity, marker after {seen} cycles, {state}")
+        table.append(f"chain {chain}: {length} flops, {parity} inversion parity, marker after {seen} cycles, {state}")
         if received != expected:
             problems.append(f"chain {chain} shifts wrong data (marker after {seen} cycles, {length} expected)")
 
+    with open(os.path.join(arguments.out, "chains.txt"), "w") as report:
+        report.write("\n".join(table) + "\n")
     if problems:
         for problem in problems[:20]:
             print(f"  {problem}")
-        fail(f"{arguments.top}: {len(problems)} problems in {width} chains")
+        fail(f"{arguments.top}: {len(problems)} problems in {width} chains, first {problems[0]}")
     total = sum(length for length, _ in chains)
     print(f"PASS scan: {arguments.top}: {width} chains shift {total} flops ({flops} of the level's own), longest {longest}")
 

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells in the final netlists, by level and over the whole block.
-
-Fill, decap and tap cells carry no logic and are not counted. A hardened block
-counts once for each of its instances in the overall share.
-"""
-
 import argparse
 import os
 import re
@@ -13,6 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
+# fill, decap and taps carry no logic and are not counted
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 

@@ -1,0 +1,175 @@
+include tools/checks.mk
+
+CHECKS_OUT ?= $(BUILD)/checks
+PYTHON ?= python3 -B
+
+# the final layouts of both levels
+FINAL_STAGE ?= 7_eco
+TOP_FINAL = $(BUILD)/etb/$(FINAL_STAGE)
+HIST_FINAL = $(BUILD)/etb_hist/$(FINAL_STAGE)
+TOP_REPORT ?= $(BUILD)/signoff/etb/report.json
+HIST_REPORT ?= $(BUILD)/signoff/etb_hist/report.json
+
+# the specification's targets
+SLVT_LIMIT_PCT := 32
+IDLE_LIMIT_PCT := 15
+ONE_PARTITION_LIMIT_PCT := 40
+IR_LOAD_SCALE := 1.25
+IR_LIMIT_PCT := 3
+PARTITION_UTILIZATION_PCT := 52
+CHANNEL_LIMIT_UM := 12
+
+# a partition within 3 points of its target, the range the floorplan is held to
+UTILIZATION_TOLERANCE_PCT := 3
+
+# simulation sources
+CHECK_RTL = $(wildcard $(RTL_DIR)/etb*.sv)
+MACRO_MODELS = $(wildcard models/fake*.sv)
+GATE_MODEL = models/ICGx1_ASAP7_75t_R.sv
+BENCH_FILES = tb/etb_model_pkg.sv tb/etb_tb.sv
+KIT_VERILOG = $(PLATFORM_DIR)/verilog/stdcell
+KIT_CELLS = $(CHECKS_OUT)/kit_cells.v
+
+# every threshold flavour, whatever the flow uses now, so that no cell goes unread
+check_libs = $(let VT_TAGS,R L SL,$(call kit_libs,$(1))) $(MACRO_LIBS)
+
+.PHONY: own-checks own-checks-ci own-check-cases own-check-cases-ci \
+  check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-ir check-partition-fit
+
+own-checks: check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-ir check-partition-fit
+own-checks-ci: check-xprop own-check-cases-ci
+
+$(KIT_CELLS): scripts/kit_cell_models.py
+	@mkdir -p $(dir $@)
+	@$(PYTHON) scripts/kit_cell_models.py --kit $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/empty.v --out $@
+
+# scan shift through every chain of each level's final netlist
+check-scan: $(KIT_CELLS)
+	@$(PYTHON) scripts/scan_chains.py --top etb_hist --netlist $(HIST_FINAL).v --cells $(KIT_CELLS) \
+	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CHECKS_OUT)/scan/etb_hist
+	@$(PYTHON) scripts/scan_chains.py --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v --cells $(KIT_CELLS) \
+	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CHECKS_OUT)/scan/etb
+
+# no unknown control output after both resets, in four states, on the RTL and on the final netlists
+XPROP_RTL_DIR ?= $(RTL_DIR)
+XPROP_OUT ?= $(CHECKS_OUT)/xprop
+
+# $(1) sources, $(2) output folder, $(3) simulator function, $(4) level
+define xprop_run
+	@mkdir -p $(2)
+	@for file in $(1); do [ -f $$file ] || { echo "FAIL xprop $(4): $$file is missing"; exit 1; }; done
+	@printf '%s\n' $(1) tests/xprop_tb.sv > $(2)/files.f
+	@$(call $(3),$(2)/files.f,xprop_tb) +level=$(4) > $(2)/sim.log 2>&1; status=$$?; \
+	  grep -E "^  |PASS xprop|FAIL xprop" $(2)/sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS xprop" $(2)/sim.log; then \
+	    grep -q "^FAIL xprop" $(2)/sim.log || echo "FAIL xprop $(4): the simulation ended without a verdict (see $(2)/sim.log)"; \
+	    exit 1; \
+	  fi
+endef
+
+check-xprop:
+	$(call xprop_run,$(GATE_MODEL) $(MACRO_MODELS) $(wildcard $(XPROP_RTL_DIR)/etb*.sv),$(XPROP_OUT)/rtl,sim_check,rtl)
+
+check-xprop-gates: $(KIT_CELLS)
+	$(call xprop_run,$(MACRO_MODELS) $(KIT_CELLS) $(HIST_FINAL).v $(TOP_FINAL).v,$(XPROP_OUT)/gates,sim_check_gates,netlist)
+
+# setup and hold of both levels read flat, at every corner and in both modes
+FLAT_CORNERS := SS FF TT
+FLAT_MODES := func shift
+FLAT_SPEF ?= $(TOP_FINAL).spef
+FLAT_SDC_FUNC ?= constraints/etb.func.sdc
+FLAT_SDC_SHIFT ?= constraints/etb.shift.sdc
+check-flat-timing:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  case $$corner in SS) libs="$(call check_libs,SS)";; FF) libs="$(call check_libs,FF)";; TT) libs="$(call check_libs,TT)";; esac; \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(CHECKS_OUT)/flat_timing/$$corner.$$mode.log; \
+	    case $$mode in func) sdc=$(FLAT_SDC_FUNC);; shift) sdc=$(FLAT_SDC_SHIFT);; esac; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_LIBS="$$libs" \
+	    FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" FLAT_SPEF="$(FLAT_SPEF)" FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" \
+	    FLAT_SDC=$$sdc $(PNR_CHECK) scripts/flat_timing.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    grep -E "^  etb|^(PASS|FAIL) flat" $$log || echo "FAIL flat timing $$corner $$mode: no verdict (see $$log)"; \
+	    if [ $$result -ne 0 ] || ! grep -q "^PASS flat" $$log; then status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# SLVT share of each level and of the whole block
+check-slvt:
+	@$(PYTHON) scripts/slvt_share.py --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v --limit-pct $(SLVT_LIMIT_PCT)
+
+# standard-cell power of the idle and one-partition runs against full load, at TT
+POWER_OUT ?= $(CHECKS_OUT)/power
+POWER_FULL ?= workload
+POWER_LIMITS ?= --limit idle $(IDLE_LIMIT_PCT) --limit one_partition $(ONE_PARTITION_LIMIT_PCT)
+check-power: $(KIT_CELLS)
+	@FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_LIBS="$(call check_libs,TT)" FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" \
+	FLAT_SPEF="$(TOP_FINAL).spef" FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" FLAT_SDC=constraints/etb.func.sdc \
+	POWER_MIN_COVERAGE_PCT=95 \
+	$(PYTHON) scripts/power_ratio.py --out $(POWER_OUT) --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v \
+	  --rtl $(GATE_MODEL) $(MACRO_MODELS) $(CHECK_RTL) $(BENCH_FILES) tests/power_harness.sv \
+	  --gates $(MACRO_MODELS) $(KIT_CELLS) $(HIST_FINAL).v $(TOP_FINAL).v $(BENCH_FILES) tests/power_harness.sv \
+	  --rtl-sim "$(SIM_POWER_RTL)" --gate-sim "$(SIM_POWER_GATES)" --power "$(PNR_CHECK) scripts/power_report.tcl" \
+	  --full $(POWER_FULL) $(POWER_LIMITS)
+
+# summed static drop of the top and a partition at 1.25 times full load
+check-ir:
+	@$(PYTHON) scripts/ir_sum.py --level $(TOP_REPORT) $(TOP_FINAL).def --level $(HIST_REPORT) $(HIST_FINAL).def \
+	  --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT)
+
+# partition utilization and the channels between partitions
+FIT_PARTITION_DB ?= $(HIST_FINAL).odb
+FIT_TOP_DB ?= $(TOP_FINAL).odb
+check-partition-fit:
+	@mkdir -p $(CHECKS_OUT)/partition_fit
+	@FIT_LEVEL=partition FIT_DB=$(FIT_PARTITION_DB) FIT_TARGET_PCT=$(PARTITION_UTILIZATION_PCT) \
+	  FIT_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
+	  $(PNR_CHECK) scripts/partition_fit.tcl > $(CHECKS_OUT)/partition_fit/partition.log 2>&1; status=$$?; \
+	  grep -E "^  |^(PASS|FAIL) partition" $(CHECKS_OUT)/partition_fit/partition.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS partition" $(CHECKS_OUT)/partition_fit/partition.log; then exit 1; fi
+	@FIT_LEVEL=top FIT_DB=$(FIT_TOP_DB) FIT_PARTITION_CELL=etb_hist FIT_CHANNEL_MAX_UM=$(CHANNEL_LIMIT_UM) \
+	  $(PNR_CHECK) scripts/partition_fit.tcl > $(CHECKS_OUT)/partition_fit/top.log 2>&1; status=$$?; \
+	  grep -E "^  |^(PASS|FAIL) partition" $(CHECKS_OUT)/partition_fit/top.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS partition" $(CHECKS_OUT)/partition_fit/top.log; then exit 1; fi
+
+# each check once on a bad input from tests/cases, where it must fail for the reason named
+CASES_OUT = $(CHECKS_OUT)/cases
+expect_fail = if $(1) > $(CASES_OUT)/$(2).log 2>&1; then \
+    echo "FAIL case $(2): the check passed on a bad input"; exit 1; \
+  elif grep -q "^FAIL.*$(3)" $(CASES_OUT)/$(2).log; then \
+    echo "PASS case $(2): $$(grep -m1 '^FAIL.*$(3)' $(CASES_OUT)/$(2).log)"; \
+  else \
+    echo "FAIL case $(2): the check did not fail with '$(3)' (see $(CASES_OUT)/$(2).log)"; exit 1; \
+  fi
+
+own-check-cases-ci:
+	@mkdir -p $(CASES_OUT)
+	@rm -rf $(CASES_OUT)/rtl && cp -r $(RTL_DIR) $(CASES_OUT)/rtl && \
+	  patch -s -p1 -d $(CASES_OUT) < tests/cases/xprop_tbl_valid_without_reset.patch
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-xprop XPROP_RTL_DIR=$(CASES_OUT)/rtl XPROP_OUT=$(CASES_OUT)/xprop,xprop,unknown control outputs)
+	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --top etb --netlist tests/cases/slvt_heavy.v --limit-pct $(SLVT_LIMIT_PCT),slvt,SLVT share over)
+	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
+	  --level tests/cases/ir_partition_report.json tests/cases/ir_layout.def --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT),ir,summed drop over)
+	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
+	  --level tests/cases/ir_partition_missing.json tests/cases/ir_layout.def --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT),ir_missing,cannot read the drop)
+
+own-check-cases: own-check-cases-ci $(KIT_CELLS)
+	@$(PYTHON) tests/cases/cut_scan_chain.py --netlist $(HIST_FINAL).v --top etb_hist --chain 3 --pin SI --out $(CASES_OUT)/cut_chain.v
+	@$(call expect_fail,$(PYTHON) scripts/scan_chains.py --top etb_hist --netlist $(CASES_OUT)/cut_chain.v --cells $(KIT_CELLS) \
+	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CASES_OUT)/scan,scan,chain 3 has no successor)
+	@$(PYTHON) tests/cases/cut_scan_chain.py --netlist $(HIST_FINAL).v --top etb_hist --chain 5 --pin SE --out $(CASES_OUT)/stuck_enable.v
+	@$(call expect_fail,$(PYTHON) scripts/scan_chains.py --top etb_hist --netlist $(CASES_OUT)/stuck_enable.v --cells $(KIT_CELLS) \
+	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CASES_OUT)/scan_enable,scan_enable,chain 5 shifts wrong data)
+	@sed -f tests/cases/flat_timing_short_period.sed constraints/etb.func.sdc > $(CASES_OUT)/short_period.sdc
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-timing FLAT_SDC_FUNC=$(CASES_OUT)/short_period.sdc \
+	  FLAT_MODES=func FLAT_CORNERS=FF CHECKS_OUT=$(CASES_OUT),flat_timing,setup WNS -)
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power POWER_OUT=$(CASES_OUT)/power POWER_FULL=idle \
+	  POWER_LIMITS="--limit workload $(IDLE_LIMIT_PCT)",power,workload [0-9.]*% of idle)
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-partition-fit FIT_PARTITION_DB=$(BUILD)/etb_hist/2_floorplan.odb \
+	  CHECKS_OUT=$(CASES_OUT),partition_fit,is not placed)
+
+# the cheap part runs in continuous integration
+ci: own-checks-ci

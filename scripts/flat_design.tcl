@@ -1,0 +1,78 @@
+# a missing input fails the check
+set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SPEF) $::env(FLAT_BLOCK_SPEF) $::env(FLAT_SDC)]
+foreach path $inputs {
+  if {![file isfile $path]} {
+    stop "$path is missing"
+  }
+}
+if {[llength $::env(FLAT_SPEF)] != 1 || [llength $::env(FLAT_BLOCK_SPEF)] != 1} {
+  stop "one SPEF is needed for the top and one for the partition"
+}
+
+# libraries and netlists
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+utl::redirectStringBegin
+foreach path $::env(FLAT_NETLISTS) {
+  read_verilog $path
+}
+set failed [catch {link_design $top} message]
+set linking [utl::redirectStringEnd]
+if {$failed} {
+  stop "the netlists did not link: $message"
+}
+
+# a cell without a timing view becomes an empty box, which only fill, decap and taps may be
+set boxes {}
+foreach {line cell} [regexp -all -inline -line {STA-0198\][^:]*: (\S+) is neither} $linking] {
+  if {![string match FILLER* $cell] && ![string match DECAP* $cell] && ![string match TAPCELL* $cell]} {
+    lappend boxes $cell
+  }
+}
+if {[llength $boxes]} {
+  stop "cells without a timing view: [lsort -unique $boxes]"
+}
+
+# parasitics: the top's own, then each copy of the partition under its instance
+read_spef $::env(FLAT_SPEF)
+set copies {}
+foreach instance [get_cells *] {
+  if {[get_property $instance ref_name] eq $block} {
+    lappend copies [get_full_name $instance]
+  }
+}
+if {![llength $copies]} {
+  stop "no instance of $block in $top"
+}
+foreach copy [lsort $copies] {
+  read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
+}
+
+# drivers without parasitics, leaving aside tie cells and outputs that drive nothing
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set gaps {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+((\S+)/\S+)$} $line -> pin_name instance_name]} continue
+  set instance [get_cells -quiet $instance_name]
+  if {$instance ne "" && [string match TIE* [get_property $instance ref_name]]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && ![llength [get_ports -quiet -of_objects $net]])} continue
+  lappend gaps $pin_name
+}
+if {[llength $gaps]} {
+  stop "[llength $gaps] drivers without parasitics, e.g. [lindex $gaps 0]"
+}
+
+# constraints of the mode, with the tree built
+set ::clock_tree_built 1
+utl::redirectStringBegin
+set failed [catch {read_sdc $::env(FLAT_SDC)} message]
+set reading [utl::redirectStringEnd]
+if {$failed} {
+  stop "$::env(FLAT_SDC) did not read: $message"
+}
+set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects).*$} $reading]
+if {[llength $unmatched]} {
+  stop "names in $::env(FLAT_SDC) that match nothing: [lindex $unmatched 0]"
+}
