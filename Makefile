@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
+.DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
@@ -36,7 +37,7 @@ block_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DIR=flow \
   FLOW_SLOW_LIBS="$(call corner_libs,$(1),SLOW,slow)" \
   FLOW_TYPICAL_LIBS="$(call corner_libs,$(1),TYPICAL,typical)" \
   FLOW_FAST_LIBS="$(call corner_libs,$(1),FAST,fast)" \
-  FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(DONT_USE)"
+  FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(DONT_USE)" FLOW_TOOL_SETTINGS="$($(1)_PNR_SETTINGS)"
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 define refresh_stamp
@@ -46,7 +47,7 @@ define refresh_stamp
 endef
 
 FORCE:
-.PHONY: FORCE all ci ci-flow clean bumps $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) place-$(b) cts-$(b) route-$(b) finish-$(b) eco-$(b) gds-$(b) check-$(b)) abstract-etb_hist
+.PHONY: FORCE all ci ci-flow clean bumps handoff signoff $(foreach b,$(BLOCKS),handoff-$(b)) $(foreach b,$(BLOCKS),synth-$(b) floorplan-$(b) place-$(b) cts-$(b) route-$(b) finish-$(b) eco-$(b) gds-$(b) check-$(b)) $(foreach b,$(BLOCKS),abstract-$(b))
 
 all: place-etb
 
@@ -54,7 +55,7 @@ FLOW_COMMON := flow/lib/common.tcl flow/lib/checks.tcl
 
 # one layout stage: $(1) block, $(2) stage, $(3) database it starts from, $(4) further inputs
 define layout_stage
-$(BUILD)/$(1)/$(2).sum: $(3) constraints/$(1).func.sdc flow/$(1)/setup.tcl $(FLOW_COMMON) flow/lib/$(2).tcl tools/tools.mk flow/platform.mk $(call hard_views,$(1)) $(4) FORCE
+$(BUILD)/$(1)/$(2).sum: $(3) constraints/$(1).func.sdc flow/$(1)/setup.tcl $(FLOW_COMMON) flow/lib/$(2).tcl tools/tools.mk flow/platform.mk $($(1)_PNR_SETTINGS) $(call hard_views,$(1)) $(4) FORCE
 	$$(call refresh_stamp,$(VT_TAGS) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
@@ -90,7 +91,7 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_eco.odb flow/lib/stream_gds.py $(foreach
 	@echo "$(1): gds"
 	@$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd def_file=$(BUILD)/$(1)/7_eco.def -rd out_file=$$@ -rd top=$(1) \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty_cells='$(GDS_EMPTY_CELLS)' \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(KIT_LEF)/$(m).lef) $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).lef)" \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(KIT_LEF)/$(m).lef) $(foreach h,$($(1)_HARD),$(abspath $(BUILD)/$(h)/$(h).lef))" \
 	  -rd kit_gds="$(CELL_GDS)" -rd hard_gds="$(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).gds)" \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 	@test -s $$@
@@ -110,25 +111,31 @@ check-$(1): $(BUILD)/$(1)/3_place.odb
 endef
 $(foreach b,$(BLOCKS),$(eval $(call block_rules,$(b))))
 
-# partition views for the top: the LEF and one timing view a corner, each in its
-# own session, from the routed partition (HIST_VIEW_STAGE=3_place lets the top start early)
+# views of a level: the LEF and one timing view a corner, each in its own session.
+# The top reads the partition's from its routed database; HIST_VIEW_STAGE=3_place
+# lets the top start early.
 HIST_VIEW_STAGE ?= 7_eco
+etb_hist_VIEW_STAGE = $(HIST_VIEW_STAGE)
+etb_VIEW_STAGE = 7_eco
 VIEW_CORNERS := slow typical fast
 
-$(BUILD)/etb_hist/etb_hist.sum: $(BUILD)/etb_hist/$(HIST_VIEW_STAGE).odb flow/lib/abstract.tcl $(FLOW_COMMON) constraints/etb_hist.func.sdc FORCE
-	$(call refresh_stamp,$(HIST_VIEW_STAGE))
+define view_rules
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb flow/lib/abstract.tcl $(FLOW_COMMON) constraints/$(1).func.sdc FORCE
+	$$(call refresh_stamp,$$($(1)_VIEW_STAGE))
 
-$(BUILD)/etb_hist/etb_hist.%.lib: $(BUILD)/etb_hist/etb_hist.sum
-	@echo "etb_hist: $* view from $(HIST_VIEW_STAGE)"
-	@$(call block_env,etb_hist) FLOW_VIEW_STAGE=$(HIST_VIEW_STAGE) FLOW_VIEW_CORNER=$* \
-	  $(PNR) -log $(BUILD)/etb_hist/abstract.$*.log flow/lib/abstract.tcl > /dev/null 2>&1 \
-	  || { grep -E "ERROR|FAIL|^Error" $(BUILD)/etb_hist/abstract.$*.log | tail -20; exit 1; }
-	@test -s $@
+$(BUILD)/$(1)/$(1).%.lib: $(BUILD)/$(1)/views.sum
+	@echo "$(1): $$* view from $$($(1)_VIEW_STAGE)"
+	@$$(call block_env,$(1)) FLOW_VIEW_STAGE=$$($(1)_VIEW_STAGE) FLOW_VIEW_CORNER=$$* \
+	  $$(PNR) -log $(BUILD)/$(1)/abstract.$$*.log flow/lib/abstract.tcl > /dev/null 2>&1 \
+	  || { grep -E "ERROR|FAIL|^Error" $(BUILD)/$(1)/abstract.$$*.log | tail -20; exit 1; }
+	@test -s $$@
 
-$(BUILD)/etb_hist/etb_hist.lef: $(BUILD)/etb_hist/etb_hist.slow.lib
-	@test -s $@
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).slow.lib
+	@test -s $$@
 
-abstract-etb_hist: $(BUILD)/etb_hist/etb_hist.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/etb_hist/etb_hist.$(c).lib)
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1).$(c).lib)
+endef
+$(foreach b,$(BLOCKS),$(eval $(call view_rules,$(b))))
 
 # the top's IR sources for sign-off, from the bump array over its grid
 signoff/etb.bumps.toml: $(BUILD)/etb/2_floorplan.odb scripts/bump_sources.tcl
@@ -138,9 +145,44 @@ signoff/etb.bumps.toml: $(BUILD)/etb/2_floorplan.odb scripts/bump_sources.tcl
 
 bumps: signoff/etb.bumps.toml
 
+# hand-off views of each level, named by corner as the integration notes give them;
+# the kit has one set of extraction rules, so both corners' parasitics are one extraction
+HANDOFF := $(BUILD)/handoff
+handoff_corners := slow:ss typical:tt fast:ff
+
+define handoff_rules
+handoff-$(1): $(BUILD)/$(1)/$(1).gds abstract-$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(1)/
+	$$(foreach pair,$(handoff_corners),cp $(BUILD)/$(1)/$(1).$$(word 1,$$(subst :, ,$$(pair))).lib $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).lib &&) true
+	cp $(BUILD)/$(1)/7_eco.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/7_eco.spef $(HANDOFF)/$(1)/$(1).ss.spef
+	cp $(BUILD)/$(1)/7_eco.spef $(HANDOFF)/$(1)/$(1).ff.spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+endef
+$(foreach b,$(BLOCKS),$(eval $(call handoff_rules,$(b))))
+
+handoff: $(foreach b,$(BLOCKS),handoff-$(b))
+
+# every level to GDS and its whole sign-off run, the partition first, since the
+# top's check of its levels reads the partition's run, then the project's own
+# checks. All of them go ahead, and the target fails if any does.
+SIGNOFF ?= signoff
+
+signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds signoff/etb.bumps.toml
+	@status=0; \
+	$(SIGNOFF) run signoff/etb_hist.toml || status=1; \
+	$(SIGNOFF) run signoff/etb.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # the flow's part of continuous integration: the partition through global placement and its floorplan check
 ci-flow: check-etb_hist
 ci: ci-flow
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
+	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(HANDOFF)
+
+include scripts/checks.mk
+include tools/equiv.mk
+include ci.mk

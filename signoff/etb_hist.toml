@@ -44,6 +44,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset or clock mux for scan_mode to select; the port stays for the top's uniform scan interface"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]

@@ -1,0 +1,55 @@
+SIGNOFF ?= signoff
+CI_CORES ?= 8
+CI_FUNCTION := lock,design,bench,coverage,mutants
+
+# the sign-off configurations read their files from build/, so these runs need BUILD=build
+CI_SIGNOFF := build/signoff/ci
+CI_GOALS := ci ci-function ci-early function-etb_hist function-etb early-etb_hist early-etb
+ifneq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build)
+$(error the sign-off configurations read build/, so run $(filter $(CI_GOALS),$(MAKECMDGOALS)) with BUILD=build)
+endif
+endif
+
+.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb early-etb_hist early-etb ci-top-synth
+
+# $(1) configuration, $(2) output folder, $(3) what to judge. A run passes with exit 0
+# and a last line of SIGNOFF PASS, PARTIAL or OPEN.
+define signoff_ci
+	@mkdir -p $(dir $(2))
+	@$(SIGNOFF) run $(1) -j $(CI_CORES) --out $(2) $(3) > $(2).log 2>&1; status=$$?; \
+	  verdict=$$(grep -v '^[[:space:]]*$$' $(2).log | tail -n 1); \
+	  echo "$(1) $(3): $${verdict:-no output} (exit $$status)"; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) [ $$status -eq 0 ] && exit 0;; \
+	  esac; \
+	  grep -E "FAIL|ERROR|Error" $(2).log | head -40; \
+	  echo "FAIL $(1) $(3) (see $(2).log)"; exit 1
+endef
+
+# function checks of both levels
+function-etb_hist:
+	$(call signoff_ci,signoff/etb_hist.toml,$(CI_SIGNOFF)/etb_hist.function,--only $(CI_FUNCTION))
+
+function-etb:
+	$(call signoff_ci,signoff/etb.toml,$(CI_SIGNOFF)/etb.function,--only $(CI_FUNCTION))
+
+ci-function: function-etb_hist function-etb
+
+# the placed partition against its RTL
+ci-equiv: equiv-etb_hist equiv-case-etb_hist
+
+# constraints of both levels before routing
+early-etb_hist: place-etb_hist
+	$(call signoff_ci,signoff/etb_hist.toml,$(CI_SIGNOFF)/etb_hist.early,--early $(BUILD)/etb_hist/3_place.def)
+
+# the top is synthesized against views of the placed partition, since CI stops there
+ci-top-synth: place-etb_hist
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory HIST_VIEW_STAGE=3_place abstract-etb_hist synth-etb
+
+early-etb: ci-top-synth
+	$(call signoff_ci,signoff/etb.toml,$(CI_SIGNOFF)/etb.early,--early $(BUILD)/etb/1_synth.v)
+
+ci-early: early-etb_hist early-etb
+
+ci: ci-function ci-equiv ci-early

@@ -1,0 +1,129 @@
+Runs
+====
+
+One row a run that decided something. Slacks are the worst of the slow corner for
+setup and of the fast corner for hold, as sign-off read them where the run reached
+it, else as the flow read them at the stage reached. Area is the cell area without
+fill, taps and macros. Overflow counts global-route edges without a free track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 16 9 10 9 8 10 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - etb_hist-signoff-1
+     - etb_hist
+     - sign-off, FAIL
+     - +16.6 ps
+     - 0
+     - +13.9 ps
+     - 0
+     - 0
+     - 1,074 um2
+   * - etb_hist-signoff-2
+     - etb_hist
+     - sign-off, FAIL (record only)
+     - +26.6 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - etb_hist-signoff-3
+     - etb_hist
+     - sign-off, FAIL (testbench)
+     - +26.6 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - etb_hist-signoff-4
+     - etb_hist
+     - sign-off, PASS
+     - +26.6 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - etb-place-3
+     - etb
+     - clock tree
+     - -299.1 ps
+     - not kept
+     - -110.5 ps
+     -
+     -
+     -
+   * - etb-place-6
+     - etb
+     - clock tree
+     - -6.7 ps
+     - not kept
+     - +19.1 ps
+     -
+     -
+     -
+   * - etb-route-1
+     - etb
+     - global route, stopped
+     - -1,893 ps
+     - -941.7 ns
+     - not reached
+     - 0
+     -
+     - +20.5 % in one repair
+   * - etb-route-2
+     - etb
+     - detailed route
+     - -104.9 ps
+     - not kept
+     - +10.1 ps
+     - 0
+     - 82
+     -
+   * - etb-signoff-1
+     - etb
+     - sign-off, FAIL
+     - -140.0 ps
+     - -19.87 ns
+     - -22.5 ps (shift)
+     - 0
+     - 0
+     - 4,345 um2
+   * - etb-signoff-2
+     - etb
+     - sign-off, FAIL
+     - -139.1 ps
+     - -19.83 ns
+     - -22.5 ps (shift)
+     - 0
+     - 0
+     - 4,345 um2
+   * - etb-signoff-3
+     - etb
+     - sign-off, FAIL
+     - -36.6 ps
+     - -1.12 ns
+     - +3.2 ps
+     - 0
+     - 0
+     - 4,117 um2
+   * - etb-signoff-4
+     - etb
+     - sign-off, FAIL (clocks), open (ir, slack)
+     - -35.2 ps
+     - -1.08 ns
+     - +2.9 ps
+     - 0
+     - 0
+     - 4,114 um2
