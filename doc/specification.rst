@@ -612,65 +612,83 @@ macros and the four partition instances as cells. The top's units alone come to 
 cells, close to the estimate, and the partition is well below it. LANES stays 8, the legal
 value nearest the estimate, and nothing is padded or cut to meet it.
 
-The sizing below still rests on the estimates. The outline is recomputed from the first
-synthesis and fixed at RTL freeze.
+Outline
+-------
 
-A partition with cell area A_c needs (A_c + 8 x 234.1 um2) / 0.52 at 52% utilization, where
-234.1 um2 is the 8.36 by 28 um lane macro. At 23,000 cells of about 0.11 um2 this is 8,470
-um2. The band is 56 um tall, from 42 um macros, a 1 um halo above and below, and 12 um of
-rows along the south edge for the port logic. The channels between partitions are 6 um wide,
-half the 12 um limit. They hold no cells, because every signal between a partition and the
-top leaves through the partition's north or south edge and the crossing wires run on M6 and
-M7 above the partitions. The north strip is 6 um. With the partition height h and width w,
+The outline is fixed with the RTL, which is frozen as it stands since commit d65bff0. It
+follows from the partition's synthesized cell area with the scan flops counted, 968.7 um2, and its eight
+lane macros of 234.1 um2 each (the 8.36 by 28 um fakeregfile_64x64), at 52% utilization:
+(968.7 + 1,872.6) / 0.52 = 5,464 um2 of core. The top's own logic and macros fit the south
+band, which is 56.16 um tall: 42 um macros, a halo above and below, and rows along the
+south edge for the port logic. The north strip is 6.48 um, the channels between partitions
+6.048 um (half the 12 um limit) and the margin at the west and east edges 3.456 um. With the
+partition width w and height h,
 
-* H = 6 + h + 56 and W = 4w + 3 x 6,
-* W = 2H and w x h = 8,470 um2,
+* H = 6.48 + h + 56.16 and W = 4w + 3 x 6.048 + 2 x 3.456,
+* W = 2H,
 
-give h = 106.3 um and w = 79.7 um. Rounded up, h is 107 um, H 169 um and W 338 um, which
-leaves each partition 80 um wide (8,560 um2).
+so h = 2w - 51 (after the margins), and the core area fixes w. Snapped to the placement
+grid, this gives the outline below. The plan's first sizing, from the estimate of 23,000
+cells a partition, was 338 by 169 um, and the partition 80 by 107 um. The partition came
+out at about a third of the estimate, so the die is smaller.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - die
+     - 298.08 x 149.04 um, 44,425.8 um2
+   * - partition
+     - 68.256 x 86.40 um, 5,897.3 um2, 53.7% utilized after layout (run etb_hist-signoff-4)
+   * - band
+     - 56.16 um tall along the south edge
+   * - north strip
+     - 6.48 um
+   * - channels
+     - 6.048 um, no cells
+   * - west and east margins
+     - 3.456 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 20 34
 
    * - Region
      - x (um)
      - y (um)
      - Contents
    * - band
-     - 0 to 338
-     - 0 to 56
+     - 0 to 298.08
+     - 0 to 56.16
      - top units, 8 macros, row-bus stages
    * - u_hist0
-     - 0 to 80
-     - 56 to 163
+     - 3.456 to 71.712
+     - 56.16 to 142.56
      - partition 0
    * - u_hist1
-     - 86 to 166
-     - 56 to 163
+     - 77.760 to 146.016
+     - 56.16 to 142.56
      - partition 1
    * - u_hist2
-     - 172 to 252
-     - 56 to 163
+     - 152.064 to 220.320
+     - 56.16 to 142.56
      - partition 2
    * - u_hist3
-     - 258 to 338
-     - 56 to 163
+     - 226.368 to 294.624
+     - 56.16 to 142.56
      - partition 3
-   * - channels
-     - 80 to 86, 166 to 172, 252 to 258
-     - 56 to 163
-     - no cells
    * - north strip
-     - 0 to 338
-     - 163 to 169
+     - 0 to 298.08
+     - 142.56 to 149.04
      - ingest port buffers
 
 Lane slices
 -----------
 
-Four lane macros stacked on one partition edge would need 112 um (118 um with halos) in a
-107 um partition. Each lane is therefore a slice, made of its macro with a 1 um halo and the
+Four lane macros stacked on one partition edge would need 112 um (118 um with halos) in an
+86.4 um partition. Each lane is therefore a slice, made of its macro with a 1 um halo and the
 lane logic beside the macro's pin edge, about 20 um wide and 30 um tall. The eight slices
 stand in two rows of four and take about 60 um of the height. Slices are placed in mirrored
 pairs, with the two macros on the outside and the two lanes' logic side by side between
