@@ -9,8 +9,9 @@ specification adds for resets, BIST sequencing and the normalization, and row T1
 testbench run. The last two columns name the testbench run (+test=NAME) or the
 implementation run that covers the row, and its status. All twelve testbench runs (workload,
 idle, one_partition, bist, pages, buffers, long_pages, reset_core, reset_apb, reset_both,
-reset_sweep and random_start) pass on the RTL at commit d65bff0. No layout run has been
-recorded yet, so the rows that need one are still planned.
+reset_sweep and random_start) pass on the RTL at commit d65bff0, and on both netlists in the
+gate-level check of runs etb_hist-signoff-4 and etb-signoff-4. The layout rows name the run
+records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +41,10 @@ recorded yet, so the rows that need one are still planned.
      - minor
      - Increment all four fields in parallel and let the write mask pick one (about
        680 ps).
-     - placed timing of etb_hist at SS with scan, clock gates, OCV and uncertainty, first
-       trial
-     - planned
+     - routed timing of etb_hist at SS with scan, clock gates, OCV and uncertainty (run
+       etb_hist-signoff-4): setup slack +26.6 ps, worst path from lane 1's read data to the
+       reduction tree, so the forwarded increment is not the worst path
+     - passed
    * - R3
      - Nothing clears the lane macros after power-up or BIST, so a one-beat page reports old
        contents. Registers behind closed clock gates never see their synchronous reset, so
@@ -52,8 +54,10 @@ recorded yet, so the rows that need one are still planned.
      - Clock gates open while their reset is low, and a 64-cycle clear of every lane after
        each reset and each BIST run with pg_ready low.
      - +test=random_start from a random start state, +test=reset_core, and +test=bist with
-       pages straight after BIST, on the RTL. The runs on the netlist are planned.
-     - passed on the RTL
+       pages straight after BIST, on the RTL, and every run on both netlists from three
+       random starts and from all ones (gate-level check of runs etb_hist-signoff-4 and
+       etb-signoff-4)
+     - passed
    * - R4
      - An idle partition shows pg_ready high with its gate closed. A one-beat page is taken
        at the first edge, but the gated data and last registers clock one edge later, so the
@@ -102,9 +106,10 @@ recorded yet, so the rows that need one are still planned.
      - serious
      - Lane slices of macro and lane logic in two rows of four, and the outline recomputed
        from the first synthesis.
-     - first floorplan and placement of etb_hist, held by the floorplan check (utilization,
-       keep-outs, pin sides, macro orientation)
-     - planned
+     - floorplan and placement of etb_hist, held by make check-etb_hist (utilization,
+       keep-outs, pin sides, macro orientation, layers, chains) and the placement check of
+       run etb_hist-signoff-4 (86.4 um partition, 53.7% utilized)
+     - passed
    * - R9
      - With LANES = 4 a constant 256 KB page puts 65,536 hits in a 16-bit bin. A page over
        32,768 beats is not flagged, and the count link has no bits to carry a flag.
