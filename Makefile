@@ -184,5 +184,6 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(HANDOFF)
 
 include scripts/checks.mk
+include scripts/ir_stated.mk
 include tools/equiv.mk
 include ci.mk
