@@ -127,3 +127,12 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,114 um2
+   * - etb-signoff-5
+     - etb
+     - sign-off, OPEN (ir)
+     - +7.1 ps
+     - 0
+     - +13.0 ps
+     - 0
+     - 0
+     - 3,914 um2

@@ -3,19 +3,19 @@ etb,bench_page_gap_cycles,263
 etb,bench_power_window_end_ns,20396.4
 etb,bench_power_window_start_ns,405.254
 etb,bench_table_interval_cycles,7383
-etb,cell_area_um2,4114.17
+etb,cell_area_um2,3913.78
 etb,core_area_um2,43464.7
 etb,die_area_um2,44425.8
 etb,excepted_endpoints,144
 etb,exceptions,12
-etb,hold_slack_ns,0.002907
+etb,hold_slack_ns,0.012964
 etb,max_delays_ns,10.833
 etb,period_ns,0.833
-etb,power_mw,248.147
-etb,setup_slack_ns,-0.035202
+etb,power_mw,247.431
+etb,setup_slack_ns,0.007146
 etb,synth_cells,19208
 etb,timed_endpoints,21064
-etb,wire_length_um,527656
+etb,wire_length_um,518023
 etb_hist,bench_page_gap_cycles,263
 etb_hist,bench_power_window_end_ns,20396.4
 etb_hist,bench_power_window_start_ns,405.254
