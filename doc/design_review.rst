@@ -10,7 +10,7 @@ testbench run. The last two columns name the testbench run (+test=NAME) or the
 implementation run that covers the row, and its status. All twelve testbench runs (workload,
 idle, one_partition, bist, pages, buffers, long_pages, reset_core, reset_apb, reset_both,
 reset_sweep and random_start) pass on the RTL at commit d65bff0, and on both netlists in the
-gate-level check of runs etb_hist-signoff-4 and etb-signoff-4. The layout rows name the run
+gate-level check of runs etb_hist-signoff-4 and etb-signoff-5. The layout rows name the run
 records in runs/.
 
 .. list-table::
@@ -56,7 +56,7 @@ records in runs/.
      - +test=random_start from a random start state, +test=reset_core, and +test=bist with
        pages straight after BIST, on the RTL, and every run on both netlists from three
        random starts and from all ones (gate-level check of runs etb_hist-signoff-4 and
-       etb-signoff-4)
+       etb-signoff-5)
      - passed
    * - R4
      - An idle partition shows pg_ready high with its gate closed. A one-beat page is taken
@@ -98,8 +98,9 @@ records in runs/.
      - Two-entry head registers on both input streams and package sums formed on arrival.
        The loop is a register, a compare and a pop (about 550 ps).
      - +test=workload, FIGURE table_interval_cycles 7,383 at commit d65bff0 against 8,192,
-       and placed timing of etb at SS in the first trial
-     - interval passed, timing planned
+       and routed timing of etb at SS (run etb-signoff-5: setup slack +7.1 ps, worst path
+       from the merge list's read data to a package-merge head register)
+     - passed
    * - R8
      - Four 8.36 by 28 um lane macros stacked on one partition edge need 112 um (118 um with
        halos) in a partition 107 um tall.
@@ -136,8 +137,11 @@ records in runs/.
      - minor
      - Split 2.0% top and 0.4% partition, model each bump as its pad on M9, and make the M8
        and M9 straps about 2 um wide at 5.4 um per rail or less.
-     - IR run at both levels and the summed drop
-     - planned
+     - sign-off's ir check at both levels (runs etb_hist-signoff-4 and etb-signoff-5:
+       0.32% in the partition, 4.41% and 4.62% at the top, where the check adds the stated
+       macro draw to the macros' own Liberty power) and make check-ir-stated with the
+       stated draw at 1.25 times full load (top 1.96%, summed 2.23% and 2.26% per rail)
+     - partition passed, top passed with the stated draw, sign-off's check open
    * - S1
      - rst_n is asserted while the scan engine streams rows. A reset of the row-bus valid
        registers drops the rows in its two stages and every row that arrives during the
