@@ -140,7 +140,8 @@ records in runs/.
      - sign-off's ir check at both levels (runs etb_hist-signoff-4 and etb-signoff-5:
        0.32% in the partition, 4.41% and 4.62% at the top, where the check adds the stated
        macro draw to the macros' own Liberty power) and make check-ir-stated with the
-       stated draw at 1.25 times full load (top 1.96%, summed 2.23% and 2.26% per rail)
+       stated draw at 1.25 times full load (top 1.79% and 2.12%, summed 2.05% and 2.42% per
+       rail, on the etb-signoff-5 layouts)
      - partition passed, top passed with the stated draw, sign-off's check open
    * - S1
      - rst_n is asserted while the scan engine streams rows. A reset of the row-bus valid

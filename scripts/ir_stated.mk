@@ -5,7 +5,7 @@ IR_STATED_THREADS ?= 4
 IR_STATED_OPENROAD ?= openroad -no_init -no_splash -threads $(IR_STATED_THREADS) -exit
 IR_STATED_POWER ?=
 
-# the specification's draws of enabled macros, and its split of the drop
+# the specification's draws of enabled macros, and its split of the drop at full load
 IR_STATED_MACRO_MW := fakeregfile_64x64=1.5 fakeram7_256x32=2.0 fakeram_256x64=3.0
 IR_TOP_SHARE_PCT := 2.0
 IR_PARTITION_SHARE_PCT := 0.4

@@ -398,12 +398,16 @@ def main():
         print(f"PASS ir stated calibration: both levels within {arguments.agree_pct:g}% of the runs' own drop")
         return
 
+    # the shares hold at the workload's full load, so the drop at the scaled load is held
+    # to the share scaled alike
     for name, share in shares.items():
         if name not in results:
             fail(f"no level is named {name}")
+        scaled_share = share * scale
         for rail in RAILS:
-            if results[name][rail]["pct"] > share:
-                problems.append(f"{name} {rail} {results[name][rail]['pct']:.3f}% over its share of {share:g}%")
+            if results[name][rail]["pct"] > scaled_share:
+                problems.append(f"{name} {rail} {results[name][rail]['pct']:.3f}% over its share of {share:g}% "
+                                f"at full load ({scaled_share:g}% at {scale:g} times)")
     worst = 0.0
     for rail in RAILS:
         total = sum(results[name][rail]["pct"] for name in results)
