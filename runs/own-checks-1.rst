@@ -41,5 +41,5 @@ report) still fail it.
      - VDD 0.266% + 1.788% = 2.054%, VSS 0.300% + 2.124% = 2.424%
      - FAIL before the fix, PASS after it
    * - partition utilization and channels
-     - 53.7%, 6.048 um
+     - 53.1% of the core, 6.048 um
      - PASS
