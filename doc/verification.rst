@@ -98,7 +98,10 @@ the top's netlist with no unknown control output after reset, flat timing across
 hierarchy at every corner and mode, the SLVT share, idle and one-partition power
 against full load, the summed IR drop of both levels, and the partition's utilization
 and channels. ``make own-check-cases`` shows each of them failing on a bad input from
-tests/cases.
+tests/cases. The drop check takes every macro at the draw that the requirements state,
+because the sign-off command's own drop check adds that draw to the macros' Liberty power.
+The constraints set no slew limit on clock paths, so no measurement of the tree's slew at
+every pin is needed beyond the sign-off command's clock-pin slew check.
 
 Not checked
 ===========
