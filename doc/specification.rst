@@ -508,7 +508,9 @@ Table-build cycle budget
 
 The builder must finish a table every 8,192 cycles or less with all 256 symbols present. At
 n = 256 every pass moves one item a cycle. The cycles below were measured in a simulation
-of etb_builder alone with 256-symbol pages.
+of etb_builder alone with 256-symbol pages, taken while the builder was written. That
+simulation is not kept in the repository, so the testbench's figure at the end of this
+section is the one that is measured again.
 
 .. list-table::
    :header-rows: 1
