@@ -10,9 +10,9 @@ engine's row bus.
 Outline and pins
 ================
 
-The outline is a 2:1 rectangle of 338 by 169 um. This is the first sizing from the cell
-estimates. It will be replaced after the first synthesis and fixed at RTL freeze, and the
-derivation is in Colborne-ETB specification, section Floorplan.
+The outline is a 2:1 rectangle of 298.08 by 149.04 um (44,425.8 um2), fixed with the RTL.
+Its derivation is in Colborne-ETB specification, section Floorplan. The LEF in the
+hand-off views gives every pin's shape and place.
 
 .. list-table::
    :header-rows: 1
@@ -25,17 +25,18 @@ derivation is in Colborne-ETB specification, section Floorplan.
      - above partition N (N = 0 to 3 from west to east)
      - pgN_data, pgN_valid, pgN_last, pgN_ready
    * - south
-     - clk at the middle (x = 169 um)
+     - clk at the middle (x = 149.05 um)
      - clk, rst_n, apb_clk, apb_rst_n, tbl_data, tbl_valid, tbl_last, tbl_ready, apb_*,
        scan_en, scan_mode, scan_in, scan_out
    * - west
-     - band height (y = 0 to 56 um)
+     - band height (y = 0 to 56.16 um)
      - row_in_data, row_in_valid
    * - east
-     - band height (y = 0 to 56 um)
+     - band height (y = 0 to 56.16 um)
      - row_out_data, row_out_valid
 
-North and south pins are on M5, and the row-bus pins on M4 and M6. The boundary budgets,
+North pins are on M5, south pins on M5 and M7, and the row-bus pins on M4 and M6. The
+supply pins are the M9 bump pads, VDD and VSS alternating on a 50 um array. The boundary budgets,
 drivers and loads are in the specification's section Port budgets.
 
 
@@ -95,14 +96,14 @@ build/handoff/etb_hist/, with NAME standing for etb or etb_hist.
      - NAME.lef
      - outline, pins and obstructions
    * - timing models
-     - NAME.ss.lib, NAME.ff.lib
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - NAME.ss.lib, NAME.tt.lib, NAME.ff.lib
+     - SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
    * - netlist
      - NAME.v
      - final netlist with the scan chains stitched
    * - parasitics
      - NAME.ss.spef, NAME.ff.spef
-     - extracted at each corner
+     - the kit has one set of extraction rules, so both files hold the same extraction
    * - constraints
      - NAME.func.sdc, NAME.shift.sdc
      - one for each mode

@@ -16,3 +16,8 @@ Both record checks passed, so the rebuilt layouts give the figures of runs
 etb_hist-signoff-4 and etb-signoff-5 within 2%, and the drop check read exactly the
 2.124% of run own-checks-1. That failure was the check's own fault (it held a drop at
 1.25 times full load to a share set at full load), fixed in commit 2498761.
+
+After that fix, make own-checks in the same clone (commit 0ec9c70) passed every check
+with the figures of run own-checks-1: flat timing at every corner and mode, scan shift
+through all 48 chains, the four-state runs, SLVT 0.0%, idle 3.7% and one partition 22.2%
+of full load, and a summed drop of 2.42% at 1.25 times full load.
