@@ -136,3 +136,21 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 3,914 um2
+   * - clean-signoff-1
+     - etb_hist
+     - sign-off from a clean checkout, PASS
+     - +26.6 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - clean-signoff-1
+     - etb
+     - sign-off from a clean checkout, OPEN (ir)
+     - +7.1 ps
+     - 0
+     - +13.0 ps
+     - 0
+     - 0
+     - 3,914 um2
