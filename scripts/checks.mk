@@ -173,3 +173,5 @@ own-check-cases: own-check-cases-ci check-ir-stated-cases $(KIT_CELLS)
 
 # the cheap part runs in continuous integration
 ci: own-checks-ci
+
+include scripts/views.mk

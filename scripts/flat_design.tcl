@@ -5,8 +5,9 @@ foreach path $inputs {
     stop "$path is missing"
   }
 }
-if {[llength $::env(FLAT_SPEF)] != 1 || [llength $::env(FLAT_BLOCK_SPEF)] != 1} {
-  stop "one SPEF is needed for the top and one for the partition"
+# with no SPEF for the partition, its copies are read from its timing view
+if {[llength $::env(FLAT_SPEF)] != 1 || [llength $::env(FLAT_BLOCK_SPEF)] > 1} {
+  stop "one SPEF is needed for the top and at most one for the partition"
 }
 
 # libraries and netlists
@@ -46,7 +47,9 @@ if {![llength $copies]} {
   stop "no instance of $block in $top"
 }
 foreach copy [lsort $copies] {
-  read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
+  if {[llength $::env(FLAT_BLOCK_SPEF)]} {
+    read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
+  }
 }
 
 # drivers without parasitics, leaving aside tie cells and outputs that drive nothing
