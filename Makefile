@@ -194,5 +194,6 @@ clean:
 
 include scripts/checks.mk
 include scripts/ir_stated.mk
+include scripts/proof.mk
 include tools/equiv.mk
 include ci.mk
