@@ -35,3 +35,20 @@ check-ir-stated-cases:
 	  IR_STATED_OUT=$(CASES_OUT)/ir_stated_hot IR_STATED_POWER="--power-report etb_hist $(CASES_OUT)/ir_stated_hot_cells.tsv",ir_stated,over its share)
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-ir-stated \
 	  IR_STATED_OUT=$(CASES_OUT)/ir_stated_missing IR_STATED_POWER="--power-report etb $(CASES_OUT)/no_such_instances.tsv",ir_stated_missing,instances.tsv is missing)
+
+# an earlier layout of the top, such as its placement, judged under the sign-off
+# command's model at the last whole run's power, against the locked limit
+IR_ESTIMATE_STAGE ?= 3_place
+IR_ESTIMATE_LIMIT_PCT ?= 2.0
+IR_ESTIMATE_SCALE ?=
+
+.PHONY: check-ir-estimate check-ir-estimate-cases
+check-ir-estimate:
+	@$(ir_stated) --out $(IR_STATED_OUT)/estimate --estimate etb $(BUILD)/etb/$(IR_ESTIMATE_STAGE).def \
+	  --limit-pct $(IR_ESTIMATE_LIMIT_PCT) $(if $(IR_ESTIMATE_SCALE),--scale-layer $(IR_ESTIMATE_SCALE))
+
+# the same layout against a tenth of the limit
+check-ir-estimate-cases:
+	@mkdir -p $(CASES_OUT)
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-ir-estimate \
+	  IR_STATED_OUT=$(CASES_OUT)/ir_estimate IR_ESTIMATE_LIMIT_PCT=0.2,ir_estimate,over 0.2%)

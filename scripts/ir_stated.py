@@ -94,18 +94,19 @@ class Level:
         self.figures = self.config.get("power", {}).get("macro_mw", {})
         self.sources = self.config.get("power", {}).get("sources", {})
 
-    def check_run(self):
-        # the power report must come from a whole run on the layout in place
-        need_file(self.layout)
+    def check_run(self, same_layout=True):
+        # the power report must come from a whole run on the layout in place, unless an
+        # earlier layout is only estimated at that run's power
         self.report = read_json(self.report_path)
         inputs = self.report.get("inputs", {})
-        if self.layout not in inputs:
-            fail(f"{self.report_path} does not name {self.layout} among its inputs")
-        if inputs[self.layout] != digest(self.layout):
-            fail(f"{self.report_path} was made from another {self.layout} than the one in place")
+        if same_layout:
+            if self.layout not in inputs:
+                fail(f"{self.report_path} does not name {self.layout} among its inputs")
+            if inputs[self.layout] != digest(need_file(self.layout)):
+                fail(f"{self.report_path} was made from another {self.layout} than the one in place")
         if "power" not in self.report.get("checks", {}):
             fail(f"{self.report_path} has no power check, so its power report is not from that run")
-        for macro in self.macros:
+        for macro in self.macros if same_layout else []:
             for key in ("lef", "report"):
                 path = macro.get(key)
                 if path is None:
@@ -141,6 +142,52 @@ class Level:
             fail(f"{path} lists an instance twice")
         self.power_rows = rows
         self.power_read = path
+
+
+def layout_instances(path):
+    instances = []
+    inside = False
+    try:
+        with open(need_file(path)) as source:
+            for line in source:
+                if line.startswith("COMPONENTS "):
+                    inside = True
+                elif line.startswith("END COMPONENTS"):
+                    break
+                elif inside:
+                    match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                    if match:
+                        instances.append((match.group(1).replace("\\", ""), match.group(2)))
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not instances:
+        fail(f"{path} lists no component")
+    return instances
+
+
+# an earlier layout of a level at the sign-off model's power: macros and partitions
+# by name, cells by name where the run has them and at the run's mean cell power
+# where it has not
+def estimate_powers(level, layout, macros, partitions):
+    known = {name: (kind, cell, watts) for kind, name, cell, watts in signoff_powers(level, macros, partitions)}
+    cell_watts = [watts for kind, _, watts in known.values() if kind == "cell"]
+    mean = sum(cell_watts) / len(cell_watts)
+    table = []
+    matched = 0.0
+    for name, cell in layout_instances(layout):
+        if name in known and known[name][1] == cell:
+            kind, _, watts = known[name]
+            if kind == "cell":
+                matched += watts
+            table.append((kind, name, cell, watts))
+        elif cell in partitions or cell in macros or cell in level.figures:
+            fail(f"the macro {name} ({cell}) of {layout} has no power in {level.power_read}")
+        else:
+            table.append(("cell", name, cell, mean))
+    cells = sum(watts for kind, _, _, watts in table if kind == "cell")
+    print(f"  {level.name}: {layout} at the power of {level.power_read}, "
+          f"{100.0 * matched / cells:.1f}% of the cell power by name, the rest at {mean * 1e9:.1f} nW a cell")
+    return table
 
 
 def liberty_units(path):
@@ -206,7 +253,8 @@ def analyze(arguments, level, table, scale, supply, units, lefs, out):
     environment = dict(os.environ, IR_LEVEL=level.name, IR_OUT=os.path.abspath(out),
                        IR_LEFS=" ".join(lefs), IR_DEF=level.layout, IR_UNITS_LIB=units_lib,
                        IR_RC=arguments.rc, IR_SETUP=os.path.join(arguments.flow, level.name, "setup.tcl"),
-                       IR_POWER=power_file, IR_SUPPLY_V=repr(supply), IR_NETS=" ".join(RAILS))
+                       IR_POWER=power_file, IR_SUPPLY_V=repr(supply), IR_NETS=" ".join(RAILS),
+                       IR_SCALE=" ".join(arguments.scale_layer))
     for rail in RAILS:
         points = level.sources.get(rail)
         if points is None:
@@ -317,8 +365,14 @@ def main():
     parser.add_argument("--signoff-model", action="store_true",
                         help="take Liberty power plus power.macro_mw, and compare with the runs' own ir figures")
     parser.add_argument("--agree-pct", type=float, default=5.0)
+    parser.add_argument("--scale-layer", nargs="+", default=[], metavar="LAYER=FACTOR",
+                        help="scale these layers' resistance, to find where a drop lies")
+    parser.add_argument("--estimate", nargs=2, metavar=("LEVEL", "DEF"),
+                        help="judge an earlier layout of a level at its last run's power under the sign-off model")
     arguments = parser.parse_args()
 
+    if arguments.scale_layer and not arguments.estimate:
+        fail("layers are scaled only in an estimate")
     for path in arguments.lef + [arguments.rc, arguments.tcl]:
         need_file(path)
     stated_mw = {}
@@ -341,11 +395,41 @@ def main():
     if os.path.normpath(hardened[0]["report"]) != os.path.normpath(partition.report_path):
         fail(f"{arguments.top} takes {partition.name} from {hardened[0]['report']}, not {partition.report_path}")
 
+    estimated = arguments.estimate[0] if arguments.estimate else None
     for level in (partition, top):
         level.read_power(overrides.pop(level.name, None))
-        level.check_run()
+        level.check_run(same_layout=level.name != estimated)
     if overrides:
         fail(f"no level is named {', '.join(overrides)}")
+
+    if arguments.estimate:
+        name, layout = arguments.estimate
+        level = {partition.name: partition, top.name: top}.get(name)
+        if level is None:
+            fail(f"no level is named {name}")
+        if arguments.limit_pct is None:
+            fail("no limit given")
+        partitions = {}
+        if level is top:
+            own = partition.report.get("figures", {}).get("power_mw")
+            partitions[partition.name] = number(top.figures.get(partition.name, own), "the partition's power") / 1000.0
+        table = estimate_powers(level, need_file(layout), stated_mw, partitions)
+        level.layout = layout
+        level_lefs = arguments.lef + [need_file(macro["lef"]) for macro in level.macros if "lef" in macro]
+        total, drops = analyze(arguments, level, table, 1.0, supply, units, level_lefs, os.path.join(arguments.out, level.name))
+        problems = []
+        for rail in RAILS:
+            drop = drops[rail]
+            print(f"    {rail}: {drop['pct']:.3f}% ({drop['volts'] * 1e3:.2f} mV of {supply:g} V) at {drop['at']}, {total * 1e3:.2f} mW")
+            if drop["pct"] > arguments.limit_pct:
+                problems.append(f"{rail} {drop['pct']:.3f}%")
+        if arguments.scale_layer:
+            print(f"NOTE ir estimate: with {' '.join(arguments.scale_layer)}, so no verdict")
+            return
+        if problems:
+            fail(f"estimate of {layout} under the sign-off model over {arguments.limit_pct:g}%: {', '.join(problems)}")
+        print(f"PASS ir estimate: {layout} within {arguments.limit_pct:g}% on both rails under the sign-off model")
+        return
 
     # the partition, seen from the top: its cells' power from its own run and its macros
     if arguments.signoff_model:

@@ -46,6 +46,26 @@ foreach layer {M8 M9} {
   }
 }
 
+# layers whose resistance is scaled, to find where a drop lies
+if {[info exists ::env(IR_SCALE)] && $::env(IR_SCALE) ne ""} {
+  set values {M8 0.01 M9 0.01}
+  set listing [open $::env(IR_RC)]
+  foreach line [split [read $listing] \n] {
+    if {[regexp {set_layer_rc\s+-(?:layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> name value]} {
+      dict set values $name $value
+    }
+  }
+  close $listing
+  foreach {name factor} [string map {= " "} $::env(IR_SCALE)] {
+    if {![dict exists $values $name] || ![string is double -strict $factor]} {
+      stop "cannot scale $name by $factor"
+    }
+    set option [expr {[string match V* $name] ? "-via" : "-layer"}]
+    set_layer_rc $option $name -resistance [expr {[dict get $values $name] * $factor}]
+    puts "SCALE $name $factor"
+  }
+}
+
 # instance power, which must cover the layout's instances exactly
 set powers [dict create]
 set listing [open $::env(IR_POWER)]
