@@ -84,7 +84,7 @@ $(call layout_stage,$(1),3_place,$(BUILD)/$(1)/2_floorplan.odb,flow/lib/scan_sti
 $(call layout_stage,$(1),4_cts,$(BUILD)/$(1)/3_place.odb,flow/$(1)/clock.tcl)
 $(call layout_stage,$(1),5_route,$(BUILD)/$(1)/4_cts.odb,)
 $(call layout_stage,$(1),6_finish,$(BUILD)/$(1)/5_route.odb,)
-$(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/6_finish.odb,flow/$(1)/eco.tcl)
+$(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/6_finish.odb,flow/$(1)/eco.tcl $(wildcard flow/$(1)/port_clocks.tcl))
 
 # the GDS from the final database, with the kit's cells and the hardened blocks' own GDS
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_eco.odb flow/lib/stream_gds.py $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).gds $(BUILD)/$(h)/$(h).lef)
