@@ -2,141 +2,141 @@
 # 9 VDD and 9 VSS bumps, each a 16.0 um pad on its net's M9 straps
 [power]
 sources.VDD = [
-  ["M9", 31.680, 17.000],
-  ["M9", 31.680, 21.000],
-  ["M9", 31.680, 25.000],
-  ["M9", 31.680, 29.000],
-  ["M9", 31.680, 33.000],
-  ["M9", 26.280, 17.000],
-  ["M9", 26.280, 21.000],
-  ["M9", 26.280, 25.000],
-  ["M9", 26.280, 29.000],
-  ["M9", 26.280, 33.000],
-  ["M9", 20.880, 17.000],
-  ["M9", 20.880, 21.000],
-  ["M9", 20.880, 25.000],
-  ["M9", 20.880, 29.000],
-  ["M9", 20.880, 33.000],
-  ["M9", 128.880, 17.000],
-  ["M9", 128.880, 21.000],
-  ["M9", 128.880, 25.000],
-  ["M9", 128.880, 29.000],
-  ["M9", 128.880, 33.000],
-  ["M9", 123.480, 17.000],
-  ["M9", 123.480, 21.000],
-  ["M9", 123.480, 25.000],
-  ["M9", 123.480, 29.000],
-  ["M9", 123.480, 33.000],
-  ["M9", 118.080, 17.000],
-  ["M9", 118.080, 21.000],
-  ["M9", 118.080, 25.000],
-  ["M9", 118.080, 29.000],
-  ["M9", 118.080, 33.000],
-  ["M9", 231.480, 17.000],
-  ["M9", 231.480, 21.000],
-  ["M9", 231.480, 25.000],
-  ["M9", 231.480, 29.000],
-  ["M9", 231.480, 33.000],
-  ["M9", 226.080, 17.000],
-  ["M9", 226.080, 21.000],
-  ["M9", 226.080, 25.000],
-  ["M9", 226.080, 29.000],
-  ["M9", 226.080, 33.000],
-  ["M9", 220.680, 17.000],
-  ["M9", 220.680, 21.000],
-  ["M9", 220.680, 25.000],
-  ["M9", 220.680, 29.000],
-  ["M9", 220.680, 33.000],
-  ["M9", 80.280, 67.000],
-  ["M9", 80.280, 71.000],
-  ["M9", 80.280, 75.000],
-  ["M9", 80.280, 79.000],
-  ["M9", 80.280, 83.000],
-  ["M9", 74.880, 67.000],
-  ["M9", 74.880, 71.000],
-  ["M9", 74.880, 75.000],
-  ["M9", 74.880, 79.000],
-  ["M9", 74.880, 83.000],
-  ["M9", 69.480, 67.000],
-  ["M9", 69.480, 71.000],
-  ["M9", 69.480, 75.000],
-  ["M9", 69.480, 79.000],
-  ["M9", 69.480, 83.000],
-  ["M9", 182.880, 67.000],
-  ["M9", 182.880, 71.000],
-  ["M9", 182.880, 75.000],
-  ["M9", 182.880, 79.000],
-  ["M9", 182.880, 83.000],
-  ["M9", 177.480, 67.000],
-  ["M9", 177.480, 71.000],
-  ["M9", 177.480, 75.000],
-  ["M9", 177.480, 79.000],
-  ["M9", 177.480, 83.000],
-  ["M9", 172.080, 67.000],
-  ["M9", 172.080, 71.000],
-  ["M9", 172.080, 75.000],
-  ["M9", 172.080, 79.000],
-  ["M9", 172.080, 83.000],
-  ["M9", 280.080, 67.000],
-  ["M9", 280.080, 71.000],
-  ["M9", 280.080, 75.000],
-  ["M9", 280.080, 79.000],
-  ["M9", 280.080, 83.000],
-  ["M9", 274.680, 67.000],
-  ["M9", 274.680, 71.000],
-  ["M9", 274.680, 75.000],
-  ["M9", 274.680, 79.000],
-  ["M9", 274.680, 83.000],
-  ["M9", 269.280, 67.000],
-  ["M9", 269.280, 71.000],
-  ["M9", 269.280, 75.000],
-  ["M9", 269.280, 79.000],
-  ["M9", 269.280, 83.000],
-  ["M9", 31.680, 117.000],
-  ["M9", 31.680, 121.000],
-  ["M9", 31.680, 125.000],
-  ["M9", 31.680, 129.000],
-  ["M9", 31.680, 133.000],
-  ["M9", 26.280, 117.000],
-  ["M9", 26.280, 121.000],
-  ["M9", 26.280, 125.000],
-  ["M9", 26.280, 129.000],
-  ["M9", 26.280, 133.000],
-  ["M9", 20.880, 117.000],
-  ["M9", 20.880, 121.000],
-  ["M9", 20.880, 125.000],
-  ["M9", 20.880, 129.000],
-  ["M9", 20.880, 133.000],
-  ["M9", 128.880, 117.000],
-  ["M9", 128.880, 121.000],
-  ["M9", 128.880, 125.000],
-  ["M9", 128.880, 129.000],
-  ["M9", 128.880, 133.000],
-  ["M9", 123.480, 117.000],
-  ["M9", 123.480, 121.000],
-  ["M9", 123.480, 125.000],
-  ["M9", 123.480, 129.000],
-  ["M9", 123.480, 133.000],
-  ["M9", 118.080, 117.000],
-  ["M9", 118.080, 121.000],
-  ["M9", 118.080, 125.000],
-  ["M9", 118.080, 129.000],
-  ["M9", 118.080, 133.000],
-  ["M9", 231.480, 117.000],
-  ["M9", 231.480, 121.000],
-  ["M9", 231.480, 125.000],
-  ["M9", 231.480, 129.000],
-  ["M9", 231.480, 133.000],
-  ["M9", 226.080, 117.000],
-  ["M9", 226.080, 121.000],
-  ["M9", 226.080, 125.000],
-  ["M9", 226.080, 129.000],
-  ["M9", 226.080, 133.000],
-  ["M9", 220.680, 117.000],
-  ["M9", 220.680, 121.000],
-  ["M9", 220.680, 125.000],
-  ["M9", 220.680, 129.000],
-  ["M9", 220.680, 133.000],
+  ["M9", 31.780, 17.000],
+  ["M9", 31.780, 21.000],
+  ["M9", 31.780, 25.000],
+  ["M9", 31.780, 29.000],
+  ["M9", 31.780, 33.000],
+  ["M9", 26.380, 17.000],
+  ["M9", 26.380, 21.000],
+  ["M9", 26.380, 25.000],
+  ["M9", 26.380, 29.000],
+  ["M9", 26.380, 33.000],
+  ["M9", 20.980, 17.000],
+  ["M9", 20.980, 21.000],
+  ["M9", 20.980, 25.000],
+  ["M9", 20.980, 29.000],
+  ["M9", 20.980, 33.000],
+  ["M9", 128.980, 17.000],
+  ["M9", 128.980, 21.000],
+  ["M9", 128.980, 25.000],
+  ["M9", 128.980, 29.000],
+  ["M9", 128.980, 33.000],
+  ["M9", 123.580, 17.000],
+  ["M9", 123.580, 21.000],
+  ["M9", 123.580, 25.000],
+  ["M9", 123.580, 29.000],
+  ["M9", 123.580, 33.000],
+  ["M9", 118.180, 17.000],
+  ["M9", 118.180, 21.000],
+  ["M9", 118.180, 25.000],
+  ["M9", 118.180, 29.000],
+  ["M9", 118.180, 33.000],
+  ["M9", 231.580, 17.000],
+  ["M9", 231.580, 21.000],
+  ["M9", 231.580, 25.000],
+  ["M9", 231.580, 29.000],
+  ["M9", 231.580, 33.000],
+  ["M9", 226.180, 17.000],
+  ["M9", 226.180, 21.000],
+  ["M9", 226.180, 25.000],
+  ["M9", 226.180, 29.000],
+  ["M9", 226.180, 33.000],
+  ["M9", 220.780, 17.000],
+  ["M9", 220.780, 21.000],
+  ["M9", 220.780, 25.000],
+  ["M9", 220.780, 29.000],
+  ["M9", 220.780, 33.000],
+  ["M9", 80.380, 67.000],
+  ["M9", 80.380, 71.000],
+  ["M9", 80.380, 75.000],
+  ["M9", 80.380, 79.000],
+  ["M9", 80.380, 83.000],
+  ["M9", 74.980, 67.000],
+  ["M9", 74.980, 71.000],
+  ["M9", 74.980, 75.000],
+  ["M9", 74.980, 79.000],
+  ["M9", 74.980, 83.000],
+  ["M9", 69.580, 67.000],
+  ["M9", 69.580, 71.000],
+  ["M9", 69.580, 75.000],
+  ["M9", 69.580, 79.000],
+  ["M9", 69.580, 83.000],
+  ["M9", 182.980, 67.000],
+  ["M9", 182.980, 71.000],
+  ["M9", 182.980, 75.000],
+  ["M9", 182.980, 79.000],
+  ["M9", 182.980, 83.000],
+  ["M9", 177.580, 67.000],
+  ["M9", 177.580, 71.000],
+  ["M9", 177.580, 75.000],
+  ["M9", 177.580, 79.000],
+  ["M9", 177.580, 83.000],
+  ["M9", 172.180, 67.000],
+  ["M9", 172.180, 71.000],
+  ["M9", 172.180, 75.000],
+  ["M9", 172.180, 79.000],
+  ["M9", 172.180, 83.000],
+  ["M9", 280.180, 67.000],
+  ["M9", 280.180, 71.000],
+  ["M9", 280.180, 75.000],
+  ["M9", 280.180, 79.000],
+  ["M9", 280.180, 83.000],
+  ["M9", 274.780, 67.000],
+  ["M9", 274.780, 71.000],
+  ["M9", 274.780, 75.000],
+  ["M9", 274.780, 79.000],
+  ["M9", 274.780, 83.000],
+  ["M9", 269.380, 67.000],
+  ["M9", 269.380, 71.000],
+  ["M9", 269.380, 75.000],
+  ["M9", 269.380, 79.000],
+  ["M9", 269.380, 83.000],
+  ["M9", 31.780, 117.000],
+  ["M9", 31.780, 121.000],
+  ["M9", 31.780, 125.000],
+  ["M9", 31.780, 129.000],
+  ["M9", 31.780, 133.000],
+  ["M9", 26.380, 117.000],
+  ["M9", 26.380, 121.000],
+  ["M9", 26.380, 125.000],
+  ["M9", 26.380, 129.000],
+  ["M9", 26.380, 133.000],
+  ["M9", 20.980, 117.000],
+  ["M9", 20.980, 121.000],
+  ["M9", 20.980, 125.000],
+  ["M9", 20.980, 129.000],
+  ["M9", 20.980, 133.000],
+  ["M9", 128.980, 117.000],
+  ["M9", 128.980, 121.000],
+  ["M9", 128.980, 125.000],
+  ["M9", 128.980, 129.000],
+  ["M9", 128.980, 133.000],
+  ["M9", 123.580, 117.000],
+  ["M9", 123.580, 121.000],
+  ["M9", 123.580, 125.000],
+  ["M9", 123.580, 129.000],
+  ["M9", 123.580, 133.000],
+  ["M9", 118.180, 117.000],
+  ["M9", 118.180, 121.000],
+  ["M9", 118.180, 125.000],
+  ["M9", 118.180, 129.000],
+  ["M9", 118.180, 133.000],
+  ["M9", 231.580, 117.000],
+  ["M9", 231.580, 121.000],
+  ["M9", 231.580, 125.000],
+  ["M9", 231.580, 129.000],
+  ["M9", 231.580, 133.000],
+  ["M9", 226.180, 117.000],
+  ["M9", 226.180, 121.000],
+  ["M9", 226.180, 125.000],
+  ["M9", 226.180, 129.000],
+  ["M9", 226.180, 133.000],
+  ["M9", 220.780, 117.000],
+  ["M9", 220.780, 121.000],
+  ["M9", 220.780, 125.000],
+  ["M9", 220.780, 129.000],
+  ["M9", 220.780, 133.000],
 ]
 sources.VSS = [
   ["M9", 77.680, 17.000],
