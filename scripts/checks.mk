@@ -175,3 +175,17 @@ own-check-cases: own-check-cases-ci check-ir-stated-cases $(KIT_CELLS)
 ci: own-checks-ci
 
 include scripts/views.mk
+
+# the layout pictures committed in runs/, from the final databases and the top's placement
+IMAGE_OPENROAD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
+image_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(KIT_LEF)/$(m).lef) $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).lef)
+
+.PHONY: pictures
+pictures:
+	@IMAGE_KIND=final IMAGE_LEFS="$(call image_lefs,etb_hist)" IMAGE_DEF=$(BUILD)/etb_hist/7_eco.def IMAGE_WIDTH=600 \
+	  IMAGE_PNG=runs/etb_hist.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(BUILD)/etb_hist/image.log 2>&1
+	@IMAGE_KIND=final IMAGE_LEFS="$(call image_lefs,etb)" IMAGE_DEF=$(BUILD)/etb/7_eco.def IMAGE_WIDTH=1000 \
+	  IMAGE_PNG=runs/etb.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(BUILD)/etb/image.log 2>&1
+	@IMAGE_KIND=grid IMAGE_LEFS="$(call image_lefs,etb)" IMAGE_DEF=$(BUILD)/etb/3_place.def IMAGE_WIDTH=1000 \
+	  IMAGE_PNG=runs/etb_grid.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(BUILD)/etb/image_grid.log 2>&1
+	@ls -l runs/etb_hist.png runs/etb.png runs/etb_grid.png

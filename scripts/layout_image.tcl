@@ -1,8 +1,14 @@
-# a picture of a level's final layout with the supply nets hidden, so that the
-# floorplan and the signal wiring show
+# a picture of a level's layout. The final one hides the supply nets, so that the
+# floorplan and the signal wiring show; the grid's picture shows only the supply
+# nets and the cells, and leaves out the M8 and M9 mesh
 foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+if {$::env(IMAGE_KIND) eq "grid"} {
+  save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} $::env(IMAGE_PNG)
+} else {
+  save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+}
