@@ -79,16 +79,25 @@ FLAT_MODES := func shift
 FLAT_SPEF ?= $(TOP_FINAL).spef
 FLAT_SDC_FUNC ?= constraints/etb.func.sdc
 FLAT_SDC_SHIFT ?= constraints/etb.shift.sdc
+# the port budgets count from the register that a run of the top on the partition's
+# views takes as the mean arrival, as sign-off does, and not from the mean of all
+# registers once the partitions are read flat, which stood 33 ps earlier at SS
 check-flat-timing:
 	@mkdir -p $(CHECKS_OUT)/flat_timing
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  case $$corner in SS) libs="$(call check_libs,SS)";; FF) libs="$(call check_libs,FF)";; TT) libs="$(call check_libs,TT)";; esac; \
+	  case $$corner in SS) libs="$(call check_libs,SS)"; view=slow;; FF) libs="$(call check_libs,FF)"; view=fast;; TT) libs="$(call check_libs,TT)"; view=typical;; esac; \
 	  for mode in $(FLAT_MODES); do \
 	    log=$(CHECKS_OUT)/flat_timing/$$corner.$$mode.log; \
+	    out=$(CHECKS_OUT)/flat_timing/$$corner.$$mode; \
 	    case $$mode in func) sdc=$(FLAT_SDC_FUNC);; shift) sdc=$(FLAT_SDC_SHIFT);; esac; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_SDC=$$sdc FLAT_SPEF="$(FLAT_SPEF)" \
+	    VIEW_KIND=model VIEW_OUT=$$out FLAT_LIBS="$$libs $(HIST_VIEW_DIR)/etb_hist.$$view.lib" \
+	    FLAT_NETLISTS="$(TOP_FINAL).v" FLAT_BLOCK_SPEF= $(PNR_CHECK) scripts/view_timing.tcl > $$out.reference.log 2>&1 \
+	      || { echo "FAIL flat timing $$corner $$mode: no reference register (see $$out.reference.log)"; status=1; continue; }; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_LIBS="$$libs" \
 	    FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" FLAT_SPEF="$(FLAT_SPEF)" FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" \
+	    FLAT_REFERENCE=$$out/reference.tsv FLAT_OUT=$$out \
 	    FLAT_SDC=$$sdc $(PNR_CHECK) scripts/flat_timing.tcl > $$log 2>&1; \
 	    result=$$?; \
 	    grep -E "^  etb|^(PASS|FAIL) flat" $$log || echo "FAIL flat timing $$corner $$mode: no verdict (see $$log)"; \

@@ -1,3 +1,40 @@
+# Port budgets are set against the register nearest the mean clock arrival, and the
+# partitions' own registers move that mean once they are read flat. With a reference
+# file, the flat run takes the register that a run of the top on the partition's
+# views chose, so that both time the top's ports as sign-off does.
+if {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""} {
+  if {![file isfile $::env(FLAT_REFERENCE)]} {
+    stop "$::env(FLAT_REFERENCE) is missing"
+  }
+  set references {}
+  set source [open $::env(FLAT_REFERENCE)]
+  foreach line [split [read $source] \n] {
+    if {[llength $line] == 2} {
+      lappend references {*}$line
+    }
+  }
+  close $source
+  set source [open $::env(FLAT_SDC)]
+  set text [read $source]
+  close $source
+  foreach {clock pin} $references {
+    if {$pin eq "-"} continue
+    if {[string first "\[at_mean_arrival $clock\]" $text] < 0} {
+      stop "$::env(FLAT_SDC) sets no budget against the mean arrival of $clock"
+    }
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  file mkdir $::env(FLAT_OUT)
+  set pinned $::env(FLAT_OUT)/[file tail $::env(FLAT_SDC)]
+  set copy [open $pinned w]
+  puts $copy $text
+
+  # the helper also propagates the clocks, and it is no longer called
+  puts $copy "set_propagated_clock \[all_clocks\]"
+  close $copy
+  set ::env(FLAT_SDC) $pinned
+}
+
 # a missing input fails the check
 set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SPEF) $::env(FLAT_BLOCK_SPEF) $::env(FLAT_SDC)]
 foreach path $inputs {

@@ -13,40 +13,11 @@ proc stop {message} {
 
 file mkdir $out
 
-# Port budgets are set against the register nearest the mean clock arrival, and the
-# partitions' own registers move that mean once they are read flat. The flat run takes
-# the register that the run on the partition's view chose, so that both time the
-# top's ports alike.
+# the flat run takes the register that the run on the partition's view chose as the
+# reference of the port budgets (see scripts/flat_design.tcl)
 if {$view eq "flat"} {
-  if {![file isfile $::env(VIEW_REFERENCE)]} {
-    stop "$::env(VIEW_REFERENCE) is missing"
-  }
-  set references {}
-  set source [open $::env(VIEW_REFERENCE)]
-  foreach line [split [read $source] \n] {
-    if {[llength $line] == 2} {
-      lappend references {*}$line
-    }
-  }
-  close $source
-  set source [open $::env(FLAT_SDC)]
-  set text [read $source]
-  close $source
-  foreach {clock pin} $references {
-    if {$pin eq "-"} continue
-    if {[string first "\[at_mean_arrival $clock\]" $text] < 0} {
-      stop "$::env(FLAT_SDC) sets no budget against the mean arrival of $clock"
-    }
-    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
-  }
-  set pinned $out/[file tail $::env(FLAT_SDC)]
-  set copy [open $pinned w]
-  puts $copy $text
-
-  # the helper also propagates the clocks, and it is no longer called
-  puts $copy "set_propagated_clock \[all_clocks\]"
-  close $copy
-  set ::env(FLAT_SDC) $pinned
+  set ::env(FLAT_REFERENCE) $::env(VIEW_REFERENCE)
+  set ::env(FLAT_OUT) $out
 }
 
 source [file join [file dirname [info script]] flat_design.tcl]
