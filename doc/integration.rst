@@ -4,111 +4,737 @@ Colborne-ETB integration notes
 
 Colborne-ETB is placed once for each DDR5-4800 channel, eight times on the chip. Each copy
 has its own page sources, page encoder and APB select, and carries one segment of the scan
-engine's row bus.
+engine's row bus. It is a hardened block of 298.08 by 149.04 um with four histogram
+partitions (etb_hist, instances u_hist0 to u_hist3) along its north edge and the
+table-building top in a band along its south edge.
+
+Both levels are signed off: the sign-off command passes the partition (run
+etb_hist-signoff-6) and the top (run etb-signoff-7) on every check. Timing figures that pass through an SRAM macro rest on the kit's
+typical-only macro views and are estimates, and so is every figure taken on a partition's
+timing view.
 
 
-Outline and pins
-================
+Outline and abstract
+====================
 
-The outline is a 2:1 rectangle of 298.08 by 149.04 um (44,425.8 um2), fixed with the RTL.
-Its derivation is in Colborne-ETB specification, section Floorplan. The LEF in the
-hand-off views gives every pin's shape and place.
+The outline is a 2:1 rectangle of 298.08 by 149.04 um (44,425.8 um2), fixed with the RTL. Its
+derivation is in Colborne-ETB specification, section Outline. The abstract obstructs M1 to M9
+and the threshold implant layers over the whole outline, so chip wiring must not cross the
+block. The chip connects to it only at the signal pins below and the supply pins of section
+Supply.
+
+
+Pins
+====
+
+Every signal pin sits on the outline. Ingest pins are on the north edge above their
+partitions, the row bus enters on the west edge and leaves on the east edge at the band's
+height, and everything else is on the south edge, with clk at its middle. The clock column
+gives the clock of the pin's input or output delay in the functional mode.
+
+.. pin table begin
+
+The table is generated from the hand-off abstract and functional constraints of etb by
+scripts/pin_table.py (make pin-table), and is regenerated rather than edited.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 24 8 8 10 22 28
 
-   * - Edge
-     - Position
-     - Pins
-   * - north
-     - above partition N (N = 0 to 3 from west to east)
-     - pgN_data, pgN_valid, pgN_last, pgN_ready
-   * - south
-     - clk at the middle (x = 149.05 um)
-     - clk, rst_n, apb_clk, apb_rst_n, tbl_data, tbl_valid, tbl_last, tbl_ready, apb_*,
-       scan_en, scan_mode, scan_in, scan_out
-   * - west
-     - band height (y = 0 to 56.16 um)
-     - row_in_data, row_in_valid
-   * - east
-     - band height (y = 0 to 56.16 um)
-     - row_out_data, row_out_valid
+   * - Pins
+     - Edge
+     - Dir
+     - Layer
+     - Position (um)
+     - Clock
+   * - pg0_data[63:0]
+     - north
+     - input
+     - M5
+     - x 17.052 to 58.428
+     - clk
+   * - pg0_last
+     - north
+     - input
+     - M5
+     - x 25.212
+     - clk
+   * - pg0_valid
+     - north
+     - input
+     - M5
+     - x 25.884
+     - clk
+   * - pg0_ready
+     - north
+     - output
+     - M5
+     - x 26.076
+     - clk
+   * - pg1_data[63:0]
+     - north
+     - input
+     - M5
+     - x 91.356 to 132.732
+     - clk
+   * - pg1_last
+     - north
+     - input
+     - M5
+     - x 99.516
+     - clk
+   * - pg1_valid
+     - north
+     - input
+     - M5
+     - x 100.188
+     - clk
+   * - pg1_ready
+     - north
+     - output
+     - M5
+     - x 100.380
+     - clk
+   * - pg2_data[63:0]
+     - north
+     - input
+     - M5
+     - x 165.660 to 207.036
+     - clk
+   * - pg2_last
+     - north
+     - input
+     - M5
+     - x 173.820
+     - clk
+   * - pg2_valid
+     - north
+     - input
+     - M5
+     - x 174.492
+     - clk
+   * - pg2_ready
+     - north
+     - output
+     - M5
+     - x 174.684
+     - clk
+   * - pg3_data[63:0]
+     - north
+     - input
+     - M5
+     - x 239.964 to 281.340
+     - clk
+   * - pg3_last
+     - north
+     - input
+     - M5
+     - x 248.124
+     - clk
+   * - pg3_valid
+     - north
+     - input
+     - M5
+     - x 248.796
+     - clk
+   * - pg3_ready
+     - north
+     - output
+     - M5
+     - x 248.988
+     - clk
+   * - row_out_data[511:0]
+     - east
+     - output
+     - M4, M6
+     - y 1.884 to 53.436
+     - clk
+   * - row_out_valid
+     - east
+     - output
+     - M4
+     - y 53.532
+     - clk
+   * - apb_paddr[11:0]
+     - south
+     - input
+     - M5, M7
+     - x 0.732 to 76.624
+     - apb_clk
+   * - apb_pwdata[31:0]
+     - south
+     - input
+     - M5, M7
+     - x 0.924 to 296.784
+     - apb_clk
+   * - scan_in[38:0]
+     - south
+     - input
+     - M5, M7
+     - x 4.188 to 297.180
+     - clk
+   * - scan_out[38:0]
+     - south
+     - output
+     - M5, M7
+     - x 35.388 to 258.972
+     - clk
+   * - rst_n
+     - south
+     - input
+     - M5
+     - x 70.236
+     - clk
+   * - apb_rst_n
+     - south
+     - input
+     - M5
+     - x 70.908
+     - apb_clk
+   * - apb_prdata[31:0]
+     - south
+     - output
+     - M5, M7
+     - x 73.040 to 225.468
+     - apb_clk
+   * - apb_pready
+     - south
+     - output
+     - M5
+     - x 74.172
+     - apb_clk
+   * - apb_penable
+     - south
+     - input
+     - M5
+     - x 74.268
+     - apb_clk
+   * - apb_pslverr
+     - south
+     - output
+     - M7
+     - x 74.320
+     - apb_clk
+   * - apb_psel
+     - south
+     - input
+     - M5
+     - x 74.652
+     - apb_clk
+   * - apb_pwrite
+     - south
+     - input
+     - M5
+     - x 74.844
+     - apb_clk
+   * - apb_clk
+     - south
+     - input
+     - M7
+     - x 127.056
+     - clock pin
+   * - scan_mode
+     - south
+     - input
+     - M5
+     - x 134.556
+     - static (0 in this mode)
+   * - scan_en
+     - south
+     - input
+     - M5
+     - x 148.764
+     - static (0 in this mode)
+   * - clk
+     - south
+     - input
+     - M5
+     - x 149.052
+     - clock pin
+   * - scan_out[39]
+     - south
+     - output
+     - M5
+     - x 169.980
+     - apb_clk
+   * - tbl_valid
+     - south
+     - output
+     - M5
+     - x 178.044
+     - clk
+   * - tbl_ready
+     - south
+     - input
+     - M5
+     - x 178.236
+     - clk
+   * - tbl_last
+     - south
+     - output
+     - M5
+     - x 178.332
+     - clk
+   * - tbl_data[63:0]
+     - south
+     - output
+     - M5, M7
+     - x 178.512 to 222.928
+     - clk
+   * - scan_in[39]
+     - south
+     - input
+     - M5
+     - x 297.276
+     - apb_clk
+   * - row_in_data[511:0]
+     - west
+     - input
+     - M4, M6
+     - y 1.616 to 53.328
+     - clk
+   * - row_in_valid
+     - west
+     - input
+     - M4
+     - y 53.340
+     - clk
 
-North pins are on M5, south pins on M5 and M7, and the row-bus pins on M4 and M6. The
-supply pins are the M9 bump pads, VDD and VSS alternating on a 50 um array. The boundary budgets,
-drivers and loads are in the specification's section Port budgets.
-
-
-Clocks and resets
-=================
-
-* clk is 1.2 GHz in func and 100 MHz in shift, and enters at the middle of the south edge.
-* apb_clk is 100 MHz and asynchronous to clk. The block needs no phase relation between
-  them.
-* rst_n and apb_rst_n are active low and may be asserted and released at any time, with
-  their clocks running, for at least the minimum lengths of the specification's section
-  Resets. Either can be asserted alone, and no order is required between them.
-* scan_en and scan_mode are held at 0 in func and at 1 in shift.
-
-After rst_n is released each partition clears its histogram with pgN_ready low. The cycle
-counts at the pins are in Colborne-ETB interface, section Resets at the pins.
-
-
-Row bus
-=======
-
-The row bus enters on the west edge and leaves on the east edge with a latency of exactly
-two clk cycles, through two register stages near x = 113 um and x = 225 um. It has no ready
-and no reset, so it keeps passing rows while either reset of the block is asserted. The
-chip drives row_in_valid low for two clk edges after power-up and after scan shift before
-it relies on row_out_valid. The stages are gated only by their own valid, and their power
-is part of the block's full-load figure with the bus toggling at 50%.
+.. pin table end
 
 
 Supply
 ======
 
 VDD and VSS bumps alternate in a checkerboard on a 50 um array over the block. The block's
-IR analysis places the first bump, a VDD bump, at (25, 25) um from its south-west corner,
-which gives 21 bumps (11 VDD and 10 VSS) over the first outline. The bumps land on the
-block's M9 straps. A chip array that is shifted against the block changes the IR figures,
-which must then be rerun.
+drop analysis places the first bump, a VDD bump, at (25, 25) um from the south-west corner,
+which gives 18 bumps (9 VDD and 9 VSS) in three rows of six. Each bump is modelled as a
+16 um pad that lands on its own net's M9 straps. A chip bump array that is shifted against
+the block changes the drop figures, which must then be run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Layer
+     - Supply pins
+   * - etb
+     - M9
+     - 56 VDD and 56 VSS straps, 1.7 um wide and the outline's height (y 1.071 to 147.969 um), one of each net every 5.4 um
+   * - etb_hist
+     - M5
+     - 26 VDD and 26 VSS straps, 0.312 um wide (y 1.06 to 85.34 um), one of each net every 2.7 um
+
+The top's M6 straps connect to the partition's M5 supply pins, so only the etb pins concern
+the chip.
+
+
+Routing and supply layers
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Level
+     - Signals
+     - Clock
+     - Supply grid
+   * - etb
+     - M2 to M7
+     - M4 to M7
+     - M1 and M2 rails and M5 straps in the band and the north strip, M6 and M7 straps
+       over the whole die onto the partitions' M5 straps, and an M8 and M9 mesh under the
+       bumps
+   * - etb_hist
+     - M2 to M5
+     - M4 to M5
+     - M1 and M2 rails and M5 straps, which also cross the lane macros' M4 supply pins
+
+M8 and M9 carry supply only.
+
+
+Clocks and port budgets
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Domain
+   * - clk
+     - 0.833 ns (1.2 GHz)
+     - 10 ns
+     - everything but the APB unit
+   * - apb_clk
+     - 10 ns (100 MHz)
+     - 10 ns
+     - APB unit, asynchronous to clk
+
+Uncertainty is 25 ps for setup and 8 ps for hold. The chip needs no phase relation between
+the two clocks. Every input is assumed driven by BUFx4_ASAP7_75t_R and every output drives
+5 fF. Each budget below is the maximum input or output delay, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - pgN_data, pgN_valid, pgN_last
+     - clk
+     - 415 ps
+     -
+   * - pgN_ready
+     - clk
+     -
+     - 415 ps
+   * - tbl_ready
+     - clk
+     - 335 ps
+     -
+   * - tbl_data, tbl_valid, tbl_last
+     - clk
+     -
+     - 335 ps
+   * - row_in_data, row_in_valid
+     - clk
+     - 375 ps
+     -
+   * - row_out_data, row_out_valid
+     - clk
+     -
+     - 375 ps
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_rst_n
+     - apb_clk
+     - 4 ns
+     -
+   * - apb_prdata, apb_pready, apb_pslverr
+     - apb_clk
+     -
+     - 4 ns
+   * - rst_n, scan_en, scan_mode, scan_in[38:0]
+     - clk
+     - 333 ps
+     -
+   * - scan_out[38:0]
+     - clk
+     -
+     - 333 ps
+   * - scan_in[39], scan_out[39]
+     - apb_clk
+     - 4 ns
+     - 4 ns
+
+In the shift mode every port has 4 ns (40% of the 10 ns period) each way on the clock of its
+logic. A budget counts from the clock edge at the block's register nearest the mean clock
+arrival of the level, not from the clk pin. The chip's registers on these ports must
+therefore be clocked at the block's mean insertion delay, which is given below from the
+sign-off reports of runs etb-signoff-7 and etb_hist-signoff-6. The timing views carry this latency
+inside their arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean clock arrival after the pin
+     - SS
+     - TT
+     - FF
+   * - clk, etb
+     - 468 ps
+     - 330 ps
+     - 252 ps
+   * - apb_clk, etb
+     - 146 ps
+     - 102 ps
+     - 77 ps
+   * - clk, etb_hist alone
+     - 259 ps
+     - 181 ps
+     - 136 ps
+
+The top closes at +14.0 ps of setup slack at SS in the functional mode and +7.5 ps of hold
+slack at SS and +7.9 ps at FF (run etb-signoff-7). The worst setup path starts at a list macro, so that
+figure is an estimate.
+
+
+Resets
+======
+
+rst_n (clk) and apb_rst_n (apb_clk) are active low and asynchronous at the pins, and each
+enters its own synchronizer. Either may be asserted alone, and no order is required between
+them at assertion or at release. rst_n is also timed like a scan pin (333 ps input delay),
+because in the shift mode it reaches the reset leaves through the synchronizer's bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 34 34
+
+   * - Reset
+     - Minimum length
+     - While asserted
+     - After release
+   * - rst_n
+     - 16 clk cycles, with clk running
+     - pgN_ready and tbl_valid fall at the fifth clk edge, and no ingest or table transfer
+       completes after it. Pages, drains, staged pages and tables are discarded. The row
+       bus and the APB port carry on, and STATUS.CORE_RESET reads 1.
+     - The partitions clear their histograms with pgN_ready low, and pgN_ready can rise at
+       the 70th edge. Page numbers start again from 0.
+   * - apb_rst_n
+     - 4 apb_clk cycles, with apb_clk running
+     - apb_pready falls at the third apb_clk edge and CTRL clears at the fourth. The core
+       keeps running, and a BIST run that has started ends without an acknowledge.
+     - The first APB transfer can complete at the fourth edge.
+
+The edge counts are given in Colborne-ETB interface, section Resets at the pins, and the
+derivation of the minimum lengths in Colborne-ETB specification, section Minimum lengths.
+
+
+Scan
+====
+
+Every flip-flop is a scan flop, and the chains never mix clock domains. In the shift mode
+scan_en and scan_mode are 1, both clocks run at 100 MHz, every clock gate is open and the
+reset synchronizers are bypassed. In the functional mode both are 0. The kit's scan flop has
+an inverting output only, so a chain with an odd number of flops delivers its data
+inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 20 40
+
+   * - scan_in and scan_out bits
+     - Clock
+     - Flops a chain
+     - Contents
+   * - 8N to 8N+7
+     - clk
+     - 110, 111, 111, 111, 110, 111, 111, 111
+     - the eight chains of u_histN (N = 0 to 3)
+   * - 32 to 38
+     - clk
+     - 645 each
+     - the top's clk registers
+   * - 39
+     - apb_clk
+     - 43
+     - the APB unit
+
+The 40 chains hold 8,102 flops, as the project's scan check traced them through the final
+netlists (run own-checks-2). Chains with 111, 645 and 43 flops invert, and those with 110 do
+not.
+
+
+BIST
+====
+
+Memory BIST runs March C- on all 40 SRAM macros through APB. The register map is in
+Colborne-ETB interface, section APB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Access
+     - Result
+   * - 1
+     - write CTRL (0x004) = 1
+     - the core takes BIST_REQ, finishes and drains the pages in progress and sends the
+       tables it holds, then tests
+   * - 2
+     - read STATUS (0x008) until bit 0 (BIST_ACK) is 1
+     - the fail registers are valid
+   * - 3
+     - read STATUS bit 3, BIST_FAIL_HIST (0x00C) and BIST_FAIL_TOP (0x010)
+     - a set bit marks a failed macro
+   * - 4
+     - write CTRL = 0
+     - BIST_ACK falls, and the partitions accept pages again
+   * - 5
+     - read STATUS until bit 0 is 0
+     - a new request may be written
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Fail bits
+   * - BIST_FAIL_HIST
+     - bit 8N+k for the macro of lane k in partition N
+   * - BIST_FAIL_TOP
+     - bits 3 to 0 for the staging macros 0 to 3, bit 4 the sort list, bit 5 the merge list,
+       bits 6 and 7 the table buffers 0 and 1
+
+From an idle block the test takes 3,268 clk cycles (2.72 us) from the core's taking the
+request to BIST_ACK. The partitions' engines take 706 of them (640 for March C-, 64 for the
+clear that follows and 2 to start) and the top's engine 2,560. The request crosses into clk
+in 2 or 3 clk edges and the acknowledge back into apb_clk in 2 or 3 apb_clk edges, so
+software sees BIST_ACK about 2.75 us after its write (run views-1). Pages in progress and
+tables still to be sent lengthen the wait, and there is no time-out. A request that is set
+when the core leaves reset starts nothing, and it must be written to 0 and then to 1 once
+STATUS.CORE_RESET reads 0.
+
+
+Power
+=====
+
+Power is standard-cell power at TT (0.70 V, 25 C) from the testbench's activity on the final
+netlists of both levels, without the SRAM macros (run own-checks-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Load
+     - Activity
+     - Power
+     - Of full load
+   * - full load
+     - all four partitions streaming random bytes, tables building, row bus toggling at
+       50%
+     - 33.09 mW
+     - 100%
+   * - idle
+     - clocks running, no traffic, no macro enabled
+     - 1.36 mW
+     - 4.1%
+   * - one partition
+     - partition 0 streaming with its tables building, the rest and the row bus idle
+     - 7.51 mW
+     - 22.7%
+
+The specification's limits are 15% for idle and 40% for one partition. For supply planning
+an enabled macro draws 1.5 mW (64x64 lane macro), 2.0 mW (256x32 staging macro) or 3.0 mW
+(256x64 list and table macros), which is 68 mW with all 40 enabled. These draws are the
+specification's, not measured.
+
+
+Static drop
+===========
+
+The drops of the two levels add. The specification holds their sum to 3% per rail at 1.25
+times full load and shares it out as 2.0% at the top and 0.4% in the partition at full load
+(Colborne-ETB specification, section Power grid and IR drop). Two analyses are given. The
+sign-off command's analysis adds the stated macro draw to each macro's own Liberty power,
+which counts a lane macro at 5.5 mW. The project's own analysis takes every macro at its
+stated draw and all power at 1.25 times full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Analysis
+     - Level
+     - VDD
+     - VSS
+     - Limit
+   * - sign-off command, full load (run etb-signoff-7)
+     - etb
+     - 1.86%
+     - 1.76%
+     - 2.0%
+   * - sign-off command, full load (run etb_hist-signoff-6)
+     - etb_hist
+     - 0.20%
+     - 0.23%
+     - 0.4%
+   * - stated macro draws, 1.25 times full load (run own-checks-2)
+     - etb
+     - 1.70%
+     - 1.71%
+     - 2.5%
+   * - stated macro draws, 1.25 times full load (run own-checks-2)
+     - etb_hist
+     - 0.17%
+     - 0.21%
+     - 0.5%
+   * - stated macro draws, 1.25 times full load (run own-checks-2)
+     - sum
+     - 1.87%
+     - 1.92%
+     - 3%
+
+At the top both analyses use the bump model of section Supply. The partition's analyses
+take its M5 supply pins as ideal.
+
+
+Row bus
+=======
+
+The row bus passes from the west edge to the east edge through two 513-bit register stages
+(1,026 flops) near a third and two thirds of the block's width. row_out_valid and
+row_out_data follow row_in_valid and row_in_data exactly two clk edges later. The bus has
+no ready and no reset, so it keeps passing rows while either reset is asserted. After
+power-up and after scan shift the chip drives row_in_valid low for two clk edges before it
+relies on row_out_valid.
+
+The row-bus flops stand outside the block's idle gating. Each stage's 512 data flops are
+gated only by that stage's input valid, and the two valid flops run on the free clock every
+cycle. The bus therefore draws power whenever the scan engine sends rows, whatever the rest
+of the block is doing. That power is part of the full-load figure, in which the bus toggles
+at 50%, and the idle and one-partition figures have the bus idle. It is not measured on its
+own.
 
 
 Hand-off views
 ==============
 
-make handoff writes the views of each level into build/handoff/etb/ and
-build/handoff/etb_hist/, with NAME standing for etb or etb_hist.
+``make handoff`` writes the views of each level from its final ECO database into
+build/handoff/etb/ and build/handoff/etb_hist/, with NAME standing for etb or etb_hist. For the chip's own
+timing the etb views are enough. For a flat run across the hierarchy, the etb_hist netlist
+and parasitics are read for each of u_hist0 to u_hist3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 32 46
+   :widths: 16 30 54
 
    * - View
-     - File
-     - Contents
+     - Files
+     - Contents and limits
    * - layout
      - NAME.gds
-     - the merged layout, the top with its four partitions
+     - The merged layout, the top with its four partitions. The kit's SRAM macros have no
+       layout, so their cells are empty.
    * - abstract
      - NAME.lef
-     - outline, pins and obstructions
-   * - timing models
+     - Outline, pins, supply pins and a full obstruction (M1 to M9 for etb, M1 to M5 for
+       etb_hist).
+   * - timing
      - NAME.ss.lib, NAME.tt.lib, NAME.ff.lib
-     - SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a
+       session with its corner alone, from the functional constraints without their
+       driving cells. scan_en and scan_mode have no arcs, since they are constant in that
+       mode. The views are timed with the 5% OCV derate that every other cell gets.
    * - netlist
      - NAME.v
-     - final netlist with the scan chains stitched
+     - The final netlist with the scan chains stitched. It also holds the tap, fill and
+       decap cells, which have no timing view.
    * - parasitics
-     - NAME.ss.spef, NAME.ff.spef
-     - the kit has one set of extraction rules, so both files hold the same extraction
+     - NAME.ss.spef, NAME.tt.spef, NAME.ff.spef
+     - The kit has one set of extraction rules, so the three files hold the same extraction.
    * - constraints
      - NAME.func.sdc, NAME.shift.sdc
-     - one for each mode
+     - One for each mode, written out from a timed session at SS, so that each budget names
+       its reference register and the files read without the sign-off helper that the
+       repository's constraints source. At TT and FF the helper picks a neighbouring
+       register whose clock arrives up to 5 ps later (run views-1).
 
-For the chip's own timing the etb views are enough. For a flat run across the hierarchy,
-the etb_hist netlist and parasitics are read for each of u_hist0 to u_hist3. The macros
-have typical views only, so every timing figure that passes through them is an estimate.
-The IR and power figures of both levels are recorded with the run that made them.
+The partition's timing views were checked against flat timing across the hierarchy at SS,
+TT and FF in both modes (run views-2). At every port of the four partition copies the top
+on the partition's views was within 2.3 ps of flat timing. For hold it was up to 1.7 ps
+optimistic at SS, 1.1 ps at TT and 0.6 ps at FF, and for setup at most 0.1 ps. Without the
+5% derate on the partition copies the views read about 22 ps optimistic for hold at SS.
+These figures rest on the views and are estimates. The top's own views were not compared in
+this way. The clock-to-output of every view is its own corner's, as written. A partition
+output reaches its pin 459 ps after the clk pin at SS, 310 ps at TT and 225 ps at FF
+(cnt_valid, at the tables' smallest load and clock slew).

@@ -720,12 +720,13 @@ Routing layers
      - Power
    * - etb_hist
      - M1 to M5
-     - M1 and M2 rails, M5 straps over the cells and across the macros' M4 supply pins.
-       The M5 straps are the partition's supply pins.
+     - M1 and M2 rails, 0.312 um M5 straps over the cells and across the macros' M4
+       supply pins. The M5 straps are the partition's supply pins.
    * - etb
      - M1 to M7
-     - M1, M2 and M5 in the band and the strip, M6 and M7 straps across the whole die that
-       reach the partitions' M5 straps, and an M8 and M9 mesh under the bumps
+     - M1, M2 and M5 in the band and the strip, M6 and M7 straps over the band and the
+       strip, a grid of its own over each partition onto its M5 pins, and an M8 and M9
+       mesh under the bumps
 
 M8 and M9 carry power only. The row bus runs west to east on M6 (and M4 where the band has
 room), where its 513 wires take about 33 um of tracks at the 64 nm pitch. The count links
@@ -735,16 +736,93 @@ run north to south on M5 and M7 in the band.
 Power grid and IR drop
 ======================
 
-VDD and VSS bumps alternate on a 50 um array over the die, and the IR sources are the bump
-positions on M9. Static drop must stay within 3% per rail at 1.25 times full load, which is
-2.4% at full load because static drop scales with current. Because the drops of the two
-levels add, the 2.4% is split into 2.0% at the top and 0.4% in the partition.
+VDD and VSS bumps alternate on a 50 um array over the die, from a VDD bump at (25, 25) um,
+and the IR sources are the bump positions on M9. Static drop must stay within 3% per rail
+at 1.25 times full load, which is 2.4% at full load because static drop scales with
+current. Because the drops of the two levels add, the 2.4% is split into 2.0% at the top
+and 0.4% in the partition. For IR, enabled macros draw 1.5 mW (64x64), 2.0 mW (256x32) and
+3.0 mW (256x64).
 
-The enabled macros alone draw about 1 W/mm2, and an M8 and M9 mesh fed by point sources
-already reads about 1.6%. Each bump is therefore modelled as its pad on M9, and the M8 and M9
-straps are about 2 um wide with one strap of each rail every 5.4 um or less. For IR, enabled
-macros draw 1.5 mW (64x64), 2.0 mW (256x32) and 3.0 mW (256x64).
+Each bump is modelled as its 16 um pad on the M9 straps of its net, since point sources on
+an M8 and M9 mesh already read about 1.6%. M8 and M9 carry power only, so their straps are
+as wide as the kit's rules allow at one strap of each net every 5.4 um: 1.7 um, since a
+strap may be at most 2.0 um wide and long edges must stand 1.0 um apart.
 
+Drop model at the top
+---------------------
+
+The sign-off command times the top's drop with each macro at its Liberty power plus the
+stated draw, and each partition at the power of its own sign-off run, 46.6 mW (run
+etb_hist-signoff-6), which is 66.6 mA at 0.7 V. The four partitions draw 266 mA of the
+top's 353 mA. The model feeds each supply pin shape of a hardened block at one node, the
+one nearest the block's middle row, so each partition's 66.6 mA enters its 25 M5 pins of
+each net 43.2 um above its south edge, about 2.7 mA a pin. The grid is sized for that
+current path, from the bumps down M9, along M8, down M7 and M6 to the middle row, and
+through V5 into the pins.
+
+The first grid had M6 straps of 0.288 um at 5.4 um and M7 straps of 0.544 um at 10.8 um
+across the whole die, and 0.12 um pins in the partition. It read 4.41% (VDD) and 4.62%
+(VSS) under the sign-off command (run etb-signoff-5), with 30.9 mV at the middle row of
+u_hist3. Most of it lay along the pins and in the sparse M6 and M7 above them (run
+etb-grid-1).
+
+The top routes signals that do not fit the band over the partitions' south part, about
+300 wires west to east on M6 and about 1,300 stepping up to them on M7, while fewer than
+50 cross the partitions' middle row (run etb-grid-1). A grid dense over the whole
+partition (design 1 below) therefore met the drop but left those wires no way out, and
+global routing failed. Wires from the band to the north strip now pass through the
+channels, and the ECO buffers the clock nets among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Part
+     - Layer
+     - Straps and cuts
+   * - partition pins
+     - M5
+     - 0.312 um straps of each net every 2.7 um, 2.6 times the conductance of 0.12 um straps
+   * - partition, north part
+     - M6 and M7
+     - 0.544 um straps of each net every 1.28 um, from 33.28 um above the south edge (10 um
+       below the middle row) to the north edge; V5 arrays at every M6 and M5 crossing, V6
+       at a 0.34 by 0.08 um cut pitch
+   * - partition, south part
+     - M6 and M7
+     - M6 0.288 um at 5.4 um, M7 0.544 um at 10.24 um, close to the band's pitches
+   * - band and strip
+     - M5, M6 and M7
+     - M5 0.12 um at 5.4 um, M6 0.288 um at 5.4 um, M7 0.544 um at 10.8 um; M7 0.544 um at
+       5.4 um over the band's macros
+   * - whole die
+     - M8 and M9
+     - 1.7 um straps of each net every 5.4 um
+
+pdngen draws straps over a whole macro, so the M7 straps of the north part are drawn as
+pieces of their own over each partition, and the partition's grid joins them to M6 and
+M8. The offset of the M6 straps puts a VDD strap over the middle row and a VSS strap
+0.6 um from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Grid
+     - Drop VDD / VSS
+     - Outcome
+   * - first grid (run etb-signoff-5)
+     - 4.41% / 4.62%
+     - routed and timed, drop over 2.0%
+   * - design 1, M6 and M7 at 1.28 um over whole partitions (run etb-grid-1)
+     - 1.59% / 1.64% at placement
+     - global routing failed on the band's wires
+   * - design 2, north M6 and all M7 at 1.92 um, 0.312 um pins (run etb-grid-1)
+     - 1.75% / 1.55% at the floorplan, macros only
+     - routed once, then left 17 router violations after a change of the clock tree
+   * - design 3, the grid above (run etb-grid-1)
+     - 1.60% / 1.61% at placement
+     - routed clean; 1.86% / 1.76% under the sign-off command (run etb-signoff-7)
 
 Clock tree
 ==========

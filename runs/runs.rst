@@ -154,3 +154,61 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 3,914 um2
+   * - etb-grid-1 (design 1)
+     - etb
+     - global route, failed on congestion
+     - -
+     - -
+     - -
+     - not routed
+     - -
+     - -
+   * - etb-grid-1 (design 2)
+     - etb
+     - detailed route, 17 violations left
+     - -
+     - -
+     - -
+     - 0
+     - 17
+     - -
+   * - etb_hist-signoff-5
+     - etb_hist
+     - sign-off, PASS
+     - +30.2 ps
+     - 0
+     - +13.8 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - etb_hist-signoff-6
+     - etb_hist
+     - sign-off with --record, PASS
+     - +30.2 ps
+     - 0
+     - +13.8 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - etb-signoff-6
+     - etb
+     - sign-off, FAIL (record only)
+     - +14.0 ps
+     - 0
+     - +7.9 ps
+     - 0
+     - 0
+     - 4,042 um2
+   * - etb-signoff-7
+     - etb
+     - sign-off with --record, PASS
+     - +14.0 ps
+     - 0
+     - +7.9 ps
+     - 0
+     - 0
+     - 4,042 um2
+
+Run etb-grid-1 compared three grids at placement and global route (record
+runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
+from a separate checkout of their commit with build/ shared.

@@ -3,32 +3,32 @@ etb,bench_page_gap_cycles,263
 etb,bench_power_window_end_ns,20396.4
 etb,bench_power_window_start_ns,405.254
 etb,bench_table_interval_cycles,7383
-etb,cell_area_um2,3913.78
+etb,cell_area_um2,4042.33
 etb,core_area_um2,43464.7
 etb,die_area_um2,44425.8
 etb,excepted_endpoints,144
 etb,exceptions,12
-etb,hold_slack_ns,0.012964
+etb,hold_slack_ns,0.007543
 etb,max_delays_ns,10.833
 etb,period_ns,0.833
-etb,power_mw,247.431
-etb,setup_slack_ns,0.007146
-etb,synth_cells,19208
+etb,power_mw,247.614
+etb,setup_slack_ns,0.013965
+etb,synth_cells,19130
 etb,timed_endpoints,21064
-etb,wire_length_um,518023
+etb,wire_length_um,497089
 etb_hist,bench_page_gap_cycles,263
 etb_hist,bench_power_window_end_ns,20396.4
 etb_hist,bench_power_window_start_ns,405.254
 etb_hist,bench_table_interval_cycles,7383
-etb_hist,cell_area_um2,1081.4
+etb_hist,cell_area_um2,1080.6
 etb_hist,core_area_um2,5567.93
 etb_hist,die_area_um2,5897.32
 etb_hist,excepted_endpoints,0
 etb_hist,exceptions,4
-etb_hist,hold_slack_ns,0.013736
+etb_hist,hold_slack_ns,0.01375
 etb_hist,period_ns,0.833
-etb_hist,power_mw,46.6428
-etb_hist,setup_slack_ns,0.026596
+etb_hist,power_mw,46.6521
+etb_hist,setup_slack_ns,0.030203
 etb_hist,synth_cells,7842
 etb_hist,timed_endpoints,5916
-etb_hist,wire_length_um,49037.4
+etb_hist,wire_length_um,49445.8
