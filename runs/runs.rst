@@ -208,6 +208,24 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,042 um2
+   * - clean-signoff-2
+     - etb_hist
+     - sign-off from a clean checkout, PASS
+     - +30.2 ps
+     - 0
+     - +13.8 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - clean-signoff-2
+     - etb
+     - sign-off from a clean checkout, PASS
+     - +14.0 ps
+     - 0
+     - +7.9 ps
+     - 0
+     - 0
+     - 4,042 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
