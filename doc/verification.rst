@@ -81,13 +81,35 @@ and cannot be observed at the block's ports, so no test can catch them.
        acknowledge comes about 17 ns earlier, inside the spread that the APB polling
        and the crossings give.
    * - ``etb_stage``, ``accept`` stuck at 1 in the page flags' load
-     - cnt_last is high only on the accepted last beat, so the extra load can only take
-       place in the cycle after a reset's first edge, and the next accepted last beat
-       overwrites it before the builder reads the flags.
+     - Only a core reset that reaches the stage at the edge that brings a partition's last
+       count onto the link shows it, and only at the stage's own page_flags until the next
+       accepted last beat reloads them. The builder never reads the flags in that time,
+       which ``make proof-stage-mutant`` proves (section Proofs).
    * - ``etb_pmerge``, ``leaf_issue_left[5]`` stuck at 1
      - Each package-merge pass makes up to two extra reads of the staging macro after its
        last leaf. The words are never taken and are dropped at the next pass, and no
        other unit uses the macro at that time. Only the macro's pins show it.
+
+Proofs
+======
+
+The survivor in the page flags' load of etb_stage shows at the stage's own page_flags.
+When a core reset reaches the leaves at the edge that puts a partition's last count on
+the link, cnt_valid and cnt_ready clear at that edge but cnt_last stays high for one
+more cycle, so the mutant loads the flags of the discarded page and the original keeps
+those of the page before. ``make proof-stage-mutant`` proves that this never reaches
+the builder. A copy of etb_stage with the mutation is placed beside each of the four
+stages of the core and sees the same inputs. From a common power-up state, every other
+output of the two copies and the inputs of their staging macros are equal in every
+cycle, and their flags are equal whenever the builder loads a table header, the only
+place where it reads them. The proof is unbounded, by k-induction of depth 6 on smtbmc
+with Yices, and it also passes with Z3 and with abc pdr (``PROOF_SOLVER=z3`` or
+``pdr``). It assumes functional mode, a regular clock and core resets of at least the
+16 cycles that the Colborne-ETB specification gives (section Resets). The lanes and
+memory test of the partitions, the units of the builder, the macros, the row bus and
+the APB side are cut, so their outputs are free. Shift mode and shorter resets are not
+covered. ``make proof-stage-mutant-case`` runs the same proof on a stage that comes out
+of reset ready, and the proof must be refuted. Both run in continuous integration.
 
 Project checks
 ==============
@@ -99,7 +121,10 @@ hierarchy at every corner and mode, the SLVT share, idle and one-partition power
 against full load, the summed IR drop of both levels, and the partition's utilization
 and channels. ``make own-check-cases`` shows each of them failing on a bad input from
 tests/cases. The drop check takes every macro at the draw that the requirements state,
-because the sign-off command's own drop check adds that draw to the macros' Liberty power.
+where the sign-off command's own drop check adds that draw to the macros' Liberty power;
+both pass (runs etb-signoff-7 and own-checks-2). Flat timing counts the port budgets from
+the register that the top's run on the partition's views takes, as sign-off does, and
+``make check-view-timing`` compares that run with flat timing at every partition port.
 The constraints set no slew limit on clock paths, so no measurement of the tree's slew at
 every pin is needed beyond the sign-off command's clock-pin slew check.
 
