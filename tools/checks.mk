@@ -8,6 +8,7 @@ PNR_CHECK = $(PNR_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # four-state simulation of the RTL: $(1) file list, $(2) top
 sim_check = $(SIM_EXE) sim --seed 1 -f $(1) --top $(2)
 sim_check_gates = $(SIM_EXE) sim -nospecify --seed 1 -f $(1) --top $(2)
+sim_check_gates_pinned = $(call sim_check_gates,$(1),$(2)) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 # the scan shift bench on a netlist
 SIM_SHIFT = $(SIM_EXE) sim -nospecify --seed 1 -f {files} --top {top}
