@@ -193,6 +193,7 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(HANDOFF)
 
 include scripts/checks.mk
+include tools/sim.mk
 include scripts/ir_stated.mk
 include scripts/proof.mk
 include tools/equiv.mk

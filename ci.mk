@@ -52,4 +52,4 @@ early-etb: ci-top-synth
 
 ci-early: early-etb_hist early-etb
 
-ci: ci-function ci-equiv ci-early proofs proof-cases
+ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4

@@ -509,6 +509,73 @@ every staging unit and table buffer empty and every lane macro clear, and the pa
 continue.
 
 
+Macro enables
+=============
+
+The macros' enable pins are not ports of the block, but the idle and load power rest on
+them and the testbench watches them at the macros' pins. A macro is enabled in a cycle in
+which its ce_in (a 256-word macro) or its ren_in or wen_in (a lane macro) is high. An enable
+is high exactly in the cycles that end at an edge that reads or writes the macro, and the
+accesses are those below and no others. we_in of a 256-word macro only selects a write while
+ce_in is high, and it may be high at any other time (it stays high on a table buffer that is
+not being read, idle or not).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Macro
+     - Accesses
+     - When
+   * - lane k of partition N
+     - one read and one write for each byte of the lane (one byte a beat, two with 4
+       lanes)
+     - the read at the first and the write at the second edge after the edge that accepts
+       the beat (with 4 lanes the second byte one edge later)
+   * -
+     - 64 reads and 64 writes, words 0 to 63 (the drain)
+     - after a page's last beat, before the staging macro takes the page's count of
+       symbol 255
+   * -
+     - 64 writes, words 0 to 63 (the clear)
+     - within edges 5 to 69 after rst_n is released, and after each March C- of the
+       partition
+   * -
+     - 320 reads and 320 writes (March C-)
+     - while BIST is requested or running
+   * - staging macro N
+     - 256 writes, symbols 0 to 255 in order
+     - the counts of partition N's page, as the count link delivers them
+   * -
+     - 256 reads, words 0 to 255 in order
+     - the builder's load of that page
+   * -
+     - n writes, words 0 to n - 1 in order
+     - the sort's last pass
+   * -
+     - 10 passes of n reads, each of words 0 to n - 1 in order (none when n = 1)
+     - package-merge
+   * -
+     - n reads, words 0 to n - 1 in order
+     - the normalized counts, after which the page is released and the next page's
+       counts can follow
+   * -
+     - 1,280 reads and 1,280 writes (March C-)
+     - the top's test, which accesses all eight top macros at one address in the same
+       cycles
+   * - sort list and merge list
+     - the builder's accesses and the top's March C-
+     - from a page's first load read until its table's header is on the link, and
+       while BIST is requested or running
+   * - table buffers 0 and 1
+     - the builder's accesses, the link's reads and the top's March C-
+     - as the lists, and while a table is on the link
+
+Here n is the number of the page's present symbols. With no page, no table, no BIST and no
+clear under way, no macro is enabled. No macro is enabled in any cycle from edge 7 after
+rst_n is asserted to edge 3 after it is released, counted as in section Resets at the pins.
+
+
 Resets at the pins
 ==================
 

@@ -283,7 +283,8 @@ therefore placed next to their gate.
 A macro's enables (ce, ren, wen) are high only in a cycle that really reads or writes it.
 For a lane macro that is a byte, a drain step, a clear step or a BIST step. For the top's
 macros it is a staging write, a builder access, a link read or a BIST step. With no traffic
-no macro is enabled.
+no macro is enabled. Colborne-ETB interface (section Macro enables) lists the accesses that
+each unit of work makes.
 
 The row-bus registers sit outside the block's idle gating. Only their own valid stops them.
 
@@ -358,9 +359,9 @@ A page in progress when bist_run rises, or one whose first beat is accepted in t
 cycle in which bist_run is high, is accepted to its last beat and drained as usual. From the
 second cycle of bist_run on no page starts. A copy of bist_run on the free clock opens the
 partition gate, so the test starts at least two cycles after bist_run rises. etb_hist_bist
-then runs March C- on all lane macros in parallel, on whole 64-bit words with all-zero and
-all-one backgrounds, one operation a cycle for 640 cycles, and keeps one fail bit a macro.
-The 64-cycle clear follows, and bist_done rises with bist_fail valid.
+then runs March C- (section Memory test) on all lane macros in parallel, one operation a
+cycle for 640 cycles, and keeps one fail bit a macro. The 64-cycle clear follows, and
+bist_done rises with bist_fail valid.
 
 bist_done falls at the first edge at which the partition sees bist_run low. If bist_run
 falls before the test ends, the test and the clear still run to their end, and bist_done is
@@ -375,7 +376,9 @@ Bytes 0 to 3 go to the lanes in the cycle after the beat is accepted and bytes 4
 the next, pg_ready is low in the second cycle, and the partition's rate halves. The page
 limit drops to 32,767 beats, because a constant page of 32,768 beats would put 65,536 hits
 in one 16-bit bin, and the length flag is set from beat 32,768. cnt_data[18] and
-bist_fail[7:4] are 0. Every figure in this document assumes 8 lanes.
+bist_fail[7:4] are 0. The drain then holds pg_ready low for 264 cycles after the last beat
+(FIGURE page_gap_cycles of the partition testbench with 4 lanes). Every other figure in this
+document assumes 8 lanes.
 
 
 Top
@@ -416,6 +419,12 @@ from the staging macro and the previous list from one list macro, and writes the
 into the other. The type bits of each list (1 for a leaf) go into the table buffer being
 built, and the selection reads them back 64 bits a cycle. A page with one symbol skips the
 passes.
+
+Each pass reads words 0 to n - 1 of the staging macro once each, in ascending order, and no
+other word, so the ten passes of a table with n > 1 present symbols read the staging macro
+10n times (2,560 at n = 256). All n leaves are read even when a pass cuts its list at
+2n - 2 items, because at most one item is cut and leaf i + 2 is read at the latest in the
+cycle that takes leaf i.
 
 The normalized counts follow in sorted order from an exact pipelined divider, one symbol a
 cycle, and each symbol's normalized count and code length are written into the sort list at
@@ -507,39 +516,48 @@ Table-build cycle budget
 ========================
 
 The builder must finish a table every 8,192 cycles or less with all 256 symbols present. At
-n = 256 every pass moves one item a cycle. The cycles below were measured in a simulation
-of etb_builder alone with 256-symbol pages, taken while the builder was written. That
-simulation is not kept in the repository, so the testbench's figure at the end of this
-section is the one that is measured again.
+n = 256 every pass moves one item a cycle. The cycles below are the means over the eight
+256-symbol builds of the testbench's workload run (+test=workload) on the RTL frozen at
+commit d65bff0. The testbench marks each phase at the macros' pins, by the load's first
+staging read, the first package-merge read of the staging macro, the first staging read for
+the normalized counts, and the first sort list read and the last table buffer write of the
+symbol-order pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 14 34
+   :widths: 40 10 24 26
 
    * - Phase
      - Cycles
+     - Figure
      - Derivation
    * - Load, runs of 4 by insertion, 6 merge passes (runs of 4 to 256)
-     - 1,829
+     - 1,830
+     - build_sort_cycles
      - 256 reads and 6 x 256 moves
    * - Package-merge, 10 passes, and the selection
-     - 5,012
+     - 5,004
+     - build_package_merge_cycles
      - list lengths 384, 448, 480, 496, 504, 508 and four of 510 (4,860), head fill
        and selection
    * - Normalized counts and lengths, sorted order
-     - 275
+     - 286
+     - build_tans_cycles
      - one item a cycle and the divider's pipeline
    * - Canonical codes, starting states and entries, symbol order
-     - 272
+     - 259
+     - build_canon_cycles
      - one entry a cycle
    * - Total
-     - 7,388
+     - 7,379
+     - build_cycles
      -
 
 A package-merge list holds at most 2n - 2 = 510 items, and list j holds n leaves plus half
-the items of list j + 1. In the same simulation finished tables follow each other every
-7,390 cycles on average (7,381 to 7,403). The testbench's workload run at commit d65bff0
-gives FIGURE table_interval_cycles 7,383 over 7 intervals, 809 cycles (10%) under 8,192.
+the items of list j + 1. The same run gives FIGURE table_interval_cycles 7,383 over 7
+intervals, 809 cycles (10%) under 8,192. A table's 257 beats leave on the link in FIGURE
+table_out_cycles 285 from its header to its last beat, with tbl_ready high in 90% of the
+cycles, while the builder fills the other buffer.
 
 
 Throughput
@@ -555,7 +573,7 @@ bytes a cycle, 0.8% below the nominal 32.
 The gap is accepted. Ingest uses each lane macro's one read port every cycle, so the drain
 cannot overlap a page. A 256-count buffer (4,864 flip-flops a partition) would cut the drain
 to 64 cycles and still give only 31.93 bytes a cycle. The builder is not the limit, since
-four pages take 4 x 7,390 = 29,560 cycles of building against 33,031 cycles of ingest. A
+four pages take 4 x 7,383 = 29,532 cycles of building against 33,031 cycles of ingest. A
 page end at which the staging unit still holds the previous page keeps pg_ready low longer.
 
 
@@ -927,6 +945,40 @@ enable and the reset synchronizers are bypassed.
 All 40 macros have memory BIST (March C-), run through APB as described in Colborne-ETB
 interface. Each macro has its own fail bit.
 
+Memory test
+-----------
+
+Both engines run March C- on whole words, {up(w0); up(r0, w1); up(r1, w0); down(r0, w1);
+down(r1, w0); up(r0)}, where 0 and 1 are the all-zero and the all-one word. That is ten
+operations a word, 640 for a lane macro and 2,560 for each of the top's macros, one a cycle.
+Each read compares every bit of the word with the value written last. No other data
+background is used. No word is read at the edge that writes it, so the undefined read of a
+lane macro word written at the same edge (which its simulation model returns inverted) never
+takes place in the test. The detected classes hold for one fault a macro at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Fault class
+     - Detected
+   * - A cell stuck at 0 or at 1
+     - yes
+   * - A cell that cannot rise or cannot fall (transition fault)
+     - yes
+   * - Address faults of the read or the write port: an address that selects no word,
+       another word or a second word
+     - yes
+   * - Inversion, idempotent and state coupling between cells of two different words,
+       with the aggressor above or below the victim
+     - yes
+   * - Coupling between two cells of one word
+     - not always, because every write gives all bits of a word the same value, so a
+       coupling whose effect equals that value is never seen
+   * - Data retention, stuck-open and deceptive read-destructive faults, and linked faults
+     - no, because the test has no pause and never reads a word twice without a write
+       between
+
 
 Changes from the architecture plan
 ==================================
@@ -951,7 +1003,7 @@ This specification departs from the Colborne-ETB architecture plan in these poin
   and 80 um fills the row exactly at W = 338 um.
 * The builder pre-sorts runs of 4 and merges in 6 passes, where the plan had runs of 8 and
   5 passes, and its symbol-order pass takes one cycle a symbol because the normalized counts
-  and lengths wait in the sort list. A table takes 7,388 cycles of phases against the plan's
-  7,274.
+  and lengths wait in the sort list. A table takes 7,379 cycles of phases (FIGURE
+  build_cycles) against the plan's 7,274.
 * Package-merge items are 32 bits wide, where the plan gave 22 bits as an estimate of the
   loop's width, so the code lengths are exact for every 27-bit page total.

@@ -17,11 +17,54 @@ reads, read data that holds between transfers, the reset latencies at the pins, 
 no handshake completes while the logic behind it is in reset, and that handshake
 outputs move only at an edge of their own clock.
 
+Macros at their pins
+====================
+
+The simulation models of the three macro types (``models/``) count their own reads and
+writes and show their enable levels through a package of each model
+(fakeregfile_64x64_test, fakeram7_256x32_test and fakeram_256x64_test). The testbench
+finds the 40 instances by their names and reads these packages, so it reaches nothing
+inside the design and runs unchanged on the netlists. In every cycle after the first
+reset it checks the rules of Colborne-ETB interface (section Macro enables):
+
+* each enable (ren_in and wen_in of a lane macro, ce_in of a 256-word macro) is high
+  exactly in the cycles before the edges that access the macro;
+* a lane macro is enabled only while its partition has a page, a byte in flight, a
+  drain, the clear after a core reset (up to edge 72 after release) or a BIST request;
+  the sort and merge lists only from a page's first load read to its table's header on
+  the link, or with a BIST request; the table buffers also while a table is on the link;
+* no macro is enabled in any cycle of the idle run, nor from edge 7 after rst_n is
+  asserted to edge 3 after its release;
+* every access of a staging macro comes in the order of that section, with the n writes
+  of the sort, ten package-merge passes that each read words 0 to n - 1 once and in
+  order, and the n reads of the normalized counts (1,270 passes checked over the twelve
+  runs);
+* at every point where no traffic, no BIST and no clear is under way, each lane macro
+  has made exactly the reads and writes that the accepted beats (one of each a byte),
+  the drains (64 of each), the clears (64 writes) and the acknowledged BIST runs (320
+  reads and 384 writes with the clear) account for; a BIST run that ends without an
+  acknowledge starts the count again;
+* each acknowledged BIST has accessed all eight top macros at one address in 1,280 read
+  cycles and 1,280 write cycles.
+
+The window checks allow a whole drain, including its stalls, and the clear up to edge 72,
+so an enable inside those windows is held to the exact counts only. we_in of a 256-word
+macro is not an enable and is not checked, because it only selects a write while ce_in
+is high. It is high through the idle run on both table buffers, which the idle run
+reports.
+
+The models take one fault a macro, set by the testbench and off in every other run: a
+bit stuck at 0 or 1, a bit that cannot rise or cannot fall, an idempotent, inversion or
+state coupling from a cell of another word, a write that also lands in another word, and
+a read that returns another word. The model keeps the faulty word beside the good array,
+so that removing the fault leaves the contents that the design wrote.
+
 Testbench runs
 ==============
 
 The sign-off command runs each of these once on the RTL and, in its gate-level check,
-on both netlists from three random starts and from all ones.
+on both netlists from three random starts and from all ones. All twelve take 6.9 s in
+Verilator on the RTL (one core).
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +75,19 @@ on both netlists from three random starts and from all ones.
    * - workload
      - One short page per partition so four tables queue at the builder, then all four
        partitions streaming random bytes with the row bus at 50% and tbl_ready mostly
-       high. Prints table_interval_cycles, page_gap_cycles and the power window.
+       high. Prints table_interval_cycles, page_gap_cycles, the power window and the
+       builder's phase figures.
    * - idle
-     - Clocks running, no traffic. Nothing may move.
+     - Clocks running, no traffic. Nothing may move, and no macro may be enabled.
    * - one_partition
      - Partition 0 streaming with its tables building, the rest idle.
    * - bist
      - BIST of all 40 macros through APB from idle, during a page and during a table
        build, and pages straight after BIST. The acknowledge may not come sooner than
-       the partitions' and the top's March C- and clear take.
+       the partitions' and the top's March C- and clear take. Then eight more BIST runs
+       with faults in the macro models, each of which must set exactly the fail bits of
+       the faulty macros and STATUS.BIST_FAIL (section BIST with faults). After every
+       acknowledge STATUS is read again and must show BIST_ACK without BIST_BUSY.
    * - pages
      - Same-word bytes in one lane (0x41 then 0x42), the same byte two cycles apart,
        valid gaps, small alphabets, two one-beat pages of 0x00 back to back, one-beat
@@ -63,32 +110,154 @@ on both netlists from three random starts and from all ones.
        must read zero after power-up, because a CTRL register that powers up set may not
        start a test.
 
+BIST with faults
+----------------
+
+The eight runs with faults follow the three clean ones in the bist run. Runs 0 to 3 each
+put a stuck-at 0, stuck-at 1, no-rise or no-fall fault into three lane macros of every
+partition, three staging macros and three of the 256x64 macros, so that every kind stands
+at the first, the last and an inner word of every partition's lanes, of the staging
+macros and of the 256x64 macros, while 22 macros stay whole. Run 4 puts the 24
+combinations of coupling and address faults (idempotent with either value, inversion and
+state coupling, each with the aggressor below and above the victim, and a write or a read
+that reaches another word) into 24 lane macros and six of them into six top macros. Runs
+5 and 6 have one faulty macro each, bit 13 of word 0 of lane 6 in partition 2 that cannot
+fall and bit 40 of word 131 of the merge list stuck at 1, and run 7 has none. All 104
+faults are flagged and no whole macro fails, so every class that Colborne-ETB
+specification (section Memory test) claims is caught in these cases. A fault in word 0
+that cannot fall is caught only by the ascending elements after the first, which is how
+these runs catch a test that skips part of those elements.
+
+Runs outside sign-off
+=====================
+
+These runs use the simulator and are make targets of ``tools/sim.mk``. Neither is in the
+sign-off command's runs, one because it is too long, the other because that testbench may
+not set a parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Target
+     - Content
+     - Time
+   * - sim-page-wrap
+     - The top's testbench with +test=page_wrap: 65,538 one-beat pages on partition 0,
+       about 37 million cycles. Every table is checked, and the header's page number must
+       go from 65,535 to 0 exactly once.
+     - 56 s (4 min 13 s in Verilator)
+   * - sim-lanes4
+     - The partition alone (``tb/etb_hist_tb.sv``) with LANES = 4 set on the simulator's
+       command line. Random, constant and word-sharing pages, valid gaps, count link
+       stalls, a constant page of 32,767 beats (no flag) and one of 32,768 (length and
+       saturation flags), March C- with and without a faulty lane macro, every count
+       against the bench's own lane-by-lane count, cnt_data[18] and bist_fail[7:4] at 0,
+       and the lane macros' access counts.
+     - 0.3 s with its build
+   * - sim-cases
+     - Each new testbench check once on a bad design from tests/cases (below).
+     - 56 s
+
+``make sim-cases`` applies each patch to a copy of the RTL and runs the testbench, which
+must fail with the error named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Bad design
+     - Run
+     - Error
+   * - bench_bist_ascending_from_word4: the lane engine starts its ascending elements at
+       word 4
+     - bist
+     - 32 lane macros off their count (20 operations fewer a march)
+   * - bench_hist_bist_lane6_unchecked: lane 6's read errors never reach its fail bit
+     - bist
+     - a lane 6 macro passed with a fault
+   * - bench_pmerge_leaf_issue_bit5: bit 5 of the leaf read counter stuck at 1
+     - pages
+     - a staging read past the last leaf of a package-merge pass
+   * - bench_lane_read_on_flag_clear: a lane reads once more as the page's flags clear
+     - pages
+     - 32 lane macros off their count
+   * - bench_busy_with_ack: BIST_BUSY stays high with BIST_ACK
+     - bist
+     - STATUS 0x3 on the read after the acknowledge
+   * - bench_lanes4_second_half_bytes: with 4 lanes the second cycle takes the wrong bytes
+     - sim-lanes4
+     - wrong counts on the count link
+   * - bench_page_number_saturates: the page number stops at 65,535
+     - page_wrap
+     - page 65,535 arrives where page 0 is due
+
+Figures
+=======
+
+All figures come from the RTL frozen at commit d65bff0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Figure
+     - Value
+     - Run
+   * - table_interval_cycles
+     - 7,383
+     - +test=workload, mean over 7 intervals with a page queued
+   * - page_gap_cycles
+     - 263
+     - +test=workload
+   * - build_sort_cycles
+     - 1,830
+     - +test=workload, mean over its eight 256-symbol builds
+   * - build_package_merge_cycles
+     - 5,004
+     - +test=workload
+   * - build_tans_cycles
+     - 286
+     - +test=workload
+   * - build_canon_cycles
+     - 259
+     - +test=workload
+   * - build_cycles
+     - 7,379
+     - +test=workload
+   * - table_out_cycles
+     - 285
+     - +test=workload, header to last beat with tbl_ready high in 90% of cycles, over
+       12 tables
+   * - power_window_start_ns, power_window_end_ns
+     - 405.254, 20,396.421
+     - +test=workload
+   * - page_gap_cycles with LANES = 4
+     - 264
+     - make sim-lanes4
+
 Mutants
 =======
 
-The sign-off command's mutant check passes on both levels. These survivors remain
-and cannot be observed at the block's ports, so no test can catch them.
+The sign-off command's mutant check passes on both levels. Two earlier survivors are now
+caught: ``etb_hist_bist``, ``next_down`` stuck at 1 in the address (the ascending
+elements start at word 4 and skip 20 operations), by the lane access counts in the bist,
+reset_sweep and random_start runs and by the faults in word 0 that cannot fall in the
+bist run; and ``etb_pmerge``, ``leaf_issue_left[5]`` stuck at 1 (up to two staging reads
+past the last leaf of a pass), by the staging macro's order in every run with a page of
+more than one symbol. This survivor remains.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - Mutant
-     - Why it is invisible
-   * - ``etb_hist_bist``, ``next_down`` stuck at 1 in the address
-     - The ascending elements start at word 4 and skip 20 operations. The simulation
-       macros have no faults, so no read fails, and the clear rewrites every word. The
-       acknowledge comes about 17 ns earlier, inside the spread that the APB polling
-       and the crossings give.
+     - Why no test catches it
    * - ``etb_stage``, ``accept`` stuck at 1 in the page flags' load
      - Only a core reset that reaches the stage at the edge that brings a partition's last
        count onto the link shows it, and only at the stage's own page_flags until the next
        accepted last beat reloads them. The builder never reads the flags in that time,
        which ``make proof-stage-mutant`` proves (section Proofs).
-   * - ``etb_pmerge``, ``leaf_issue_left[5]`` stuck at 1
-     - Each package-merge pass makes up to two extra reads of the staging macro after its
-       last leaf. The words are never taken and are dropped at the next pass, and no
-       other unit uses the macro at that time. Only the macro's pins show it.
 
 Proofs
 ======
@@ -117,9 +286,10 @@ Project checks
 ``make own-checks`` runs the checks that the sign-off command does not make: scan
 shift through every chain of both final netlists, a four-state run of the RTL and of
 the top's netlist with no unknown control output after reset, flat timing across the
-hierarchy at every corner and mode, the SLVT share, idle and one-partition power
-against full load, the summed IR drop of both levels, and the partition's utilization
-and channels. ``make own-check-cases`` shows each of them failing on a bad input from
+hierarchy at every corner and mode, the partition's views against flat timing, BIST
+of all 40 macros on the final netlists with each macro in turn given a stuck cell
+(``make check-bist-gates``), the SLVT share, idle and one-partition power against full
+load, the summed IR drop of both levels, and the partition's utilization and channels. ``make own-check-cases`` shows each of them failing on a bad input from
 tests/cases. The drop check takes every macro at the draw that the requirements state,
 where the sign-off command's own drop check adds that draw to the macros' Liberty power;
 both pass (runs etb-signoff-7 and own-checks-2). Flat timing counts the port budgets from
@@ -132,7 +302,11 @@ Not checked
 ===========
 
 The testbench does not check the round-robin order between partitions (the
-specification leaves it free), the wrap of the 16-bit page number, BIST_BUSY while
-BIST_ACK is high, or scan shift (scan inputs are held at 0; the chains are checked by
-the project's scan check). LANES = 4 is not simulated, because the testbench may not
-override a parameter.
+specification leaves it free) or scan shift (scan inputs are held at 0, and the chains
+are checked by the project's scan check). The page number's wrap is checked only by
+``make sim-page-wrap``, and LANES = 4 only for the partition alone by ``make
+sim-lanes4``, since the top has no LANES parameter and its testbench may not set one.
+BIST is not run with coupling faults between two cells of one word or with more than one
+fault in a macro, which Colborne-ETB specification (section Memory test) does not claim.
+The macro checks sample enables once a cycle, at the falling clock edge, so a glitch
+within a cycle is not seen.
