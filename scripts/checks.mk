@@ -36,7 +36,7 @@ check_libs = $(let VT_TAGS,R L SL,$(call kit_libs,$(1))) $(MACRO_LIBS)
 .PHONY: own-checks own-checks-ci own-check-cases own-check-cases-ci \
   check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-ir check-partition-fit
 
-own-checks: check-scan check-xprop check-xprop-gates check-flat-timing check-view-timing check-slvt check-power check-ir-stated check-partition-fit
+own-checks: check-scan check-xprop check-xprop-gates check-flat-timing check-view-timing check-slvt check-power check-ir-stated check-partition-fit check-bist-gates
 own-checks-ci: check-xprop own-check-cases-ci
 
 $(KIT_CELLS): scripts/kit_cell_models.py
@@ -165,7 +165,7 @@ own-check-cases-ci:
 	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
 	  --level tests/cases/ir_partition_missing.json tests/cases/ir_layout.def --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT),ir_missing,cannot read the drop)
 
-own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-cases check-view-timing-cases $(KIT_CELLS)
+own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-cases check-view-timing-cases check-bist-gates-case $(KIT_CELLS)
 	@$(PYTHON) tests/cases/cut_scan_chain.py --netlist $(HIST_FINAL).v --top etb_hist --chain 3 --pin SI --out $(CASES_OUT)/cut_chain.v
 	@$(call expect_fail,$(PYTHON) scripts/scan_chains.py --top etb_hist --netlist $(CASES_OUT)/cut_chain.v --cells $(KIT_CELLS) \
 	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CASES_OUT)/scan,scan,chain 3 has no successor)
@@ -184,6 +184,7 @@ own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-case
 ci: own-checks-ci
 
 include scripts/views.mk
+include scripts/bist.mk
 
 # the layout pictures committed in runs/, from the final databases and the top's placement
 IMAGE_OPENROAD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
