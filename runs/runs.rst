@@ -226,7 +226,28 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,042 um2
+   * - etb_hist-signoff-7
+     - etb_hist
+     - sign-off with --record, fault-injecting testbench, PASS
+     - +30.2 ps
+     - 0
+     - +13.8 ps
+     - 0
+     - 0
+     - 1,081 um2
+   * - etb-signoff-8
+     - etb
+     - sign-off with --record, fault-injecting testbench, PASS
+     - +14.0 ps
+     - 0
+     - +7.9 ps
+     - 0
+     - 0
+     - 4,042 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
 from a separate checkout of their commit with build/ shared.
+Runs etb_hist-signoff-7 and etb-signoff-8 and the project checks of run own-checks-3 (all
+pass, now with BIST of all 40 macros on the final netlists, each macro in turn faulty)
+ran after release 1.0 on the same layouts (record runs/etb-signoff-8.rst).

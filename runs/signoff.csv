@@ -1,8 +1,14 @@
 name,figure,value
+etb,bench_build_canon_cycles,259
+etb,bench_build_cycles,7379
+etb,bench_build_package_merge_cycles,5004
+etb,bench_build_sort_cycles,1830
+etb,bench_build_tans_cycles,286
 etb,bench_page_gap_cycles,263
 etb,bench_power_window_end_ns,20396.4
 etb,bench_power_window_start_ns,405.254
 etb,bench_table_interval_cycles,7383
+etb,bench_table_out_cycles,285
 etb,cell_area_um2,4042.33
 etb,core_area_um2,43464.7
 etb,die_area_um2,44425.8
@@ -11,15 +17,21 @@ etb,exceptions,12
 etb,hold_slack_ns,0.007543
 etb,max_delays_ns,10.833
 etb,period_ns,0.833
-etb,power_mw,247.614
+etb,power_mw,247.457
 etb,setup_slack_ns,0.013965
 etb,synth_cells,19130
 etb,timed_endpoints,21064
 etb,wire_length_um,497089
+etb_hist,bench_build_canon_cycles,259
+etb_hist,bench_build_cycles,7379
+etb_hist,bench_build_package_merge_cycles,5004
+etb_hist,bench_build_sort_cycles,1830
+etb_hist,bench_build_tans_cycles,286
 etb_hist,bench_page_gap_cycles,263
 etb_hist,bench_power_window_end_ns,20396.4
 etb_hist,bench_power_window_start_ns,405.254
 etb_hist,bench_table_interval_cycles,7383
+etb_hist,bench_table_out_cycles,285
 etb_hist,cell_area_um2,1080.6
 etb_hist,core_area_um2,5567.93
 etb_hist,die_area_um2,5897.32
@@ -27,7 +39,7 @@ etb_hist,excepted_endpoints,0
 etb_hist,exceptions,4
 etb_hist,hold_slack_ns,0.01375
 etb_hist,period_ns,0.833
-etb_hist,power_mw,46.6521
+etb_hist,power_mw,46.6134
 etb_hist,setup_slack_ns,0.030203
 etb_hist,synth_cells,7842
 etb_hist,timed_endpoints,5916
