@@ -29,8 +29,11 @@ corner_libs = $($(2)_LIBS) $(foreach m,$($(1)_MACROS),$(KIT_LIB)/$(m).lib) $(for
 # a hardened block's views, which every layout stage of its parent reads
 hard_views = $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).lef $(foreach c,slow typical fast,$(BUILD)/$(h)/$(h).$(c).lib))
 
+# the layout is implemented at the 1.3 GHz grade and signed off at both
+LAYOUT_GRADE ?= 1300
+
 # settings that every stage of a block reads
-block_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DIR=flow \
+block_env = ETB_GRADE=$(LAYOUT_GRADE) FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_DIR=flow \
   FLOW_SDC="constraints/$(1).func.sdc" \
   FLOW_TECH_LEF="$(TECH_LEF)" FLOW_CELL_LEFS="$(CELL_LEFS)" \
   FLOW_MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(KIT_LEF)/$(m).lef) $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).lef)" \
@@ -56,7 +59,7 @@ FLOW_COMMON := flow/lib/common.tcl flow/lib/checks.tcl
 # one layout stage: $(1) block, $(2) stage, $(3) database it starts from, $(4) further inputs
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(3) constraints/$(1).func.sdc flow/$(1)/setup.tcl $(FLOW_COMMON) flow/lib/$(2).tcl tools/tools.mk flow/platform.mk $($(1)_PNR_SETTINGS) $(call hard_views,$(1)) $(4) FORCE
-	$$(call refresh_stamp,$(VT_TAGS) $(THREADS))
+	$$(call refresh_stamp,$(VT_TAGS) $(THREADS) $(LAYOUT_GRADE))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "$(1): $(2)"
@@ -67,11 +70,11 @@ endef
 
 define block_rules
 $(BUILD)/$(1)/1_synth.sum: $$($(1)_SOURCES) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk flow/platform.mk $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).slow.lib) FORCE
-	$$(call refresh_stamp,$(VT_TAGS) $(DONT_USE) $(SYNTH_EFFORT))
+	$$(call refresh_stamp,$(VT_TAGS) $(DONT_USE) $(SYNTH_EFFORT) $(LAYOUT_GRADE))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	@echo "$(1): 1_synth"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	@ETB_GRADE=$(LAYOUT_GRADE) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_CELL_LIBS="$(SLOW_LIBS)" \
 	SYNTH_MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(KIT_LIB)/$(m).lib) $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).slow.lib)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$$($(1)_SOURCES)" \
@@ -121,7 +124,7 @@ VIEW_CORNERS := slow typical fast
 
 define view_rules
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$$($(1)_VIEW_STAGE).odb flow/lib/abstract.tcl $(FLOW_COMMON) constraints/$(1).func.sdc FORCE
-	$$(call refresh_stamp,$$($(1)_VIEW_STAGE))
+	$$(call refresh_stamp,$$($(1)_VIEW_STAGE) $(LAYOUT_GRADE))
 
 $(BUILD)/$(1)/$(1).%.lib: $(BUILD)/$(1)/views.sum
 	@echo "$(1): $$* view from $$($(1)_VIEW_STAGE)"
@@ -145,43 +148,17 @@ signoff/etb.bumps.toml: $(BUILD)/etb/2_floorplan.odb scripts/bump_sources.tcl
 
 bumps: signoff/etb.bumps.toml
 
-# hand-off views of each level from its final database, named by corner as the
-# integration notes give them. The kit has one set of extraction rules, so the three
-# corners' parasitics are one extraction.
-HANDOFF := $(BUILD)/handoff
-handoff_corners := slow:ss typical:tt fast:ff
-
-define handoff_rules
-# each mode's constraints, written out at the slow corner with the reference register
-# of every port budget named, so that they read without the sign-off helper
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(BUILD)/$(1)/7_eco.v $(BUILD)/$(1)/7_eco.spef scripts/handoff_sdc.tcl $(call hard_views,$(1))
-	@mkdir -p $$(dir $$@)
-	@HANDOFF_TOP=$(1) HANDOFF_LIBS="$$(call corner_libs,$(1),SLOW,slow)" HANDOFF_NETLIST=$(BUILD)/$(1)/7_eco.v \
-	  HANDOFF_SPEF=$(BUILD)/$(1)/7_eco.spef HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
-	  $$(PNR) -log $(BUILD)/$(1)/handoff.$$*.log scripts/handoff_sdc.tcl > /dev/null 2>&1 \
-	  || { grep -E "FAIL|ERROR|^Error" $(BUILD)/$(1)/handoff.$$*.log | tail -5; exit 1; }
-	@test -s $$@
-
-handoff-$(1): $(BUILD)/$(1)/$(1).gds abstract-$(1) $(BUILD)/$(1)/7_eco.v $(BUILD)/$(1)/7_eco.spef $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
-	@test "$$($(1)_VIEW_STAGE)" = 7_eco || { echo "handoff-$(1): the timing views come from $$($(1)_VIEW_STAGE), not 7_eco"; exit 1; }
-	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/7_eco.v $(HANDOFF)/$(1)/$(1).v
-	$$(foreach pair,$(handoff_corners),cp $(BUILD)/$(1)/$(1).$$(word 1,$$(subst :, ,$$(pair))).lib $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).lib &&) true
-	$$(foreach pair,$(handoff_corners),cp $(BUILD)/$(1)/7_eco.spef $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).spef &&) true
-endef
-$(foreach b,$(BLOCKS),$(eval $(call handoff_rules,$(b))))
-
-handoff: $(foreach b,$(BLOCKS),handoff-$(b))
-
-# every level to GDS and its whole sign-off run, the partition first, since the
-# top's check of its levels reads the partition's run, then the project's own
-# checks. All of them go ahead, and the target fails if any does.
+# every level to GDS and its whole sign-off run at both grades, the partition first,
+# since the top's check of its levels reads the partition's run at the same grade, then
+# the project's own checks. All of them go ahead, and the target fails if any does.
 SIGNOFF ?= signoff
 
 signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds signoff/etb.bumps.toml
 	@status=0; \
 	$(SIGNOFF) run signoff/etb_hist.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_hist_1300.toml || status=1; \
 	$(SIGNOFF) run signoff/etb.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_1300.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -192,6 +169,7 @@ ci: ci-flow
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(HANDOFF)
 
+include scripts/handoff.mk
 include scripts/checks.mk
 include tools/sim.mk
 include scripts/ir_stated.mk

@@ -1,20 +1,17 @@
-include = "signoff/etb_hist.limits.toml"
+# the partition at the 1.2 GHz grade, on the one layout of both grades
+include = ["signoff/etb_hist.limits.toml", "signoff/etb_hist.common.toml"]
 design = "designs/etb_hist.json"
-
-[files]
-synth = "build/etb_hist/1_synth.v"
-def = "build/etb_hist/7_eco.def"
-gds = "build/etb_hist/etb_hist.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/etb_hist.func.sdc"]
+vars = { ETB_GRADE = "1200" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/etb_hist.shift.sdc"]
 
-# partition budgets, derived from the top's in the specification
+# the partition's budgets at this grade, derived from the top's in the specification
 [[timing.port]]
 name = ["pg_*"]
 modes = ["func"]
@@ -26,44 +23,3 @@ name = ["cnt_*", "bist_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition has no reset or clock mux for scan_mode to select; the port stays for the top's uniform scan interface"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# macros of the rest of the block, which the top's testbench runs around the partition
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
