@@ -201,3 +201,82 @@ row-bus segments against their budget, and leakage well under the idle budget.
 
 The testbench does not check the round-robin order, the wrap of the 16-bit page number,
 BIST_BUSY while BIST_ACK is high, LANES = 4 or scan shift.
+
+
+Review of the 1.3 GHz speed grade
+=================================
+
+The 1.3 GHz speed grade (Colborne-ETB specification, section Speed grades) was reviewed in
+the same way, against the locked limits of both grades, the release 1.0 runs and the sign-off
+command's rules, for what breaks when one layout is signed off at two clocks. Rows G1 to G4
+name the check of the 1.3 GHz sign-off configurations (etb_1300, etb_hist_1300) that shows
+each one. The bench check below is the sign-off command's lock, design and bench checks of
+both configurations on the RTL frozen at commit d65bff0, and a check marked not yet run has
+not been run on any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - G1
+     - The design descriptions state clk at 0.833 ns, and the sign-off command runs the
+       testbench at the period that the description states. In the 1.3 GHz configurations
+       the workload would run at 0.833 ns, so the power check fails its period item against
+       the 0.769 ns constraints, the drop check cannot run, and the top takes the
+       partition's 1.2 GHz power.
+     - serious
+     - Each grade has its own design descriptions, and those of the 1.3 GHz grade state clk
+       at 0.769 ns. The testbench takes the period from its plusarg.
+     - bench check of etb_1300 and etb_hist_1300: every run reports a clk period of
+       0.769 ns, and all twelve pass. The power check of both configurations at 0.769 ns
+       and the partition's 1.3 GHz power in the top's drop check are not yet run.
+     - bench passed, power and drop not yet run
+   * - G2
+     - A layout built at 0.769 ns keeps about 64 ps inside each level at 1.2 GHz, but only
+       32 to 38 ps on paths through the partition's ports, whose budgets scale. These paths
+       are already close: u_hist0 pg_valid to its beat register has +25.2 ps at SS and
+       u_hist3 bist_done to the top's BIST unit +53.2 ps at 0.833 ns (run views-1), about
+       -6.8 ps and -10.8 ps at 0.769 ns. The partition's budgets of 500 ps and 400 ps were
+       derived at 0.833 ns.
+     - serious
+     - The partition's budgets are derived again at 0.769 ns in the same way, 468 ps for
+       page ingest and 369 ps for the count link, the BIST lines and rst_n, and the boundary
+       paths are named among the paths that limit the grade.
+     - slack check of etb_1300 through the partition's timing views, and the project's flat
+       timing check at 0.769 ns at every partition port
+     - not yet run
+   * - G3
+     - The port-skew limit at 0.769 ns is 38.45 ps. The released 32.9 ps (run
+       etb-signoff-7) leaves 5.5 ps, and the row-bus stage flops carry both the port skew
+       and the 57.9 ps clock-pin slew, so one more buffer level on their leaves fails the
+       clocks check of etb_1300 while etb passes.
+     - serious
+     - The limit is stated at 5% of the period, port registers take no useful skew, and
+       the row-bus leaves are built for slew with the skew in view.
+     - port_skew and slew items of the clocks check of etb_1300 and etb on the one layout
+     - not yet run
+   * - G4
+     - The minimum core reset, counted in clk edges, must still exceed one APB period so
+       that STATUS.CORE_RESET sees it. 16 edges are 12.3 ns at 0.769 ns, but the remark
+       that 13 edges would do no longer holds (10.0 ns).
+     - minor
+     - The lengths are checked again in edges at 0.769 ns. 14 edges are the fewest that
+       exceed 10 ns at 1.3 GHz (13 at 1.2 GHz), and the minimum stays 16 edges at both
+       grades. apb_rst_n does not depend on the grade.
+     - +test=reset_core, +test=reset_apb, +test=reset_both, +test=reset_sweep and
+       +test=random_start at 0.769 ns in the bench check of etb_1300 and etb_hist_1300, with
+       every core reset at 16 edges
+     - passed, with the gaps below
+
+Two gaps remain in G4. The testbench judges STATUS.CORE_RESET only in core resets longer
+than six APB periods, so that a 16-edge reset sets CORE_RESET rests on the derivation and is
+not shown by a run at either grade. In +test=reset_core at 0.769 ns one of the four resets
+that should fall while a partition takes beats fell after 8,000 cycles in which partition 1
+took none (the testbench's note), so that case is not covered at 1.3 GHz. At 0.833 ns all
+four fall inside a page.

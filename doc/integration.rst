@@ -2,16 +2,20 @@
 Colborne-ETB integration notes
 ==============================
 
-Colborne-ETB is placed once for each DDR5-4800 channel, eight times on the chip. Each copy
+Colborne-ETB is placed once for each DDR5 channel, eight times on the chip. Each copy
 has its own page sources, page encoder and APB select, and carries one segment of the scan
 engine's row bus. It is a hardened block of 298.08 by 149.04 um with four histogram
 partitions (etb_hist, instances u_hist0 to u_hist3) along its north edge and the
-table-building top in a band along its south edge.
+table-building top in a band along its south edge. It comes in two speed grades on one
+layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200 channels (Colborne-ETB
+specification, section Speed grades).
 
-Both levels are signed off: the sign-off command passes the partition (run
-etb_hist-signoff-6) and the top (run etb-signoff-7) on every check. Timing figures that pass through an SRAM macro rest on the kit's
-typical-only macro views and are estimates, and so is every figure taken on a partition's
-timing view.
+Both levels are signed off at 1.2 GHz: the sign-off command passes the partition (run
+etb_hist-signoff-6) and the top (run etb-signoff-7) on every check. The 1.3 GHz grade is not
+signed off. Of its sign-off only the lock, design and bench checks have been run, and they
+pass. The figures below are those of the 1.2 GHz sign-off unless a grade is named. Timing
+figures that pass through an SRAM macro rest on the kit's typical-only macro views and are
+estimates, and so is every figure taken on a partition's timing view.
 
 
 Outline and abstract
@@ -367,7 +371,7 @@ Clocks and port budgets
      - Shift mode
      - Domain
    * - clk
-     - 0.833 ns (1.2 GHz)
+     - 0.833 ns (1.2 GHz) or 0.769 ns (1.3 GHz)
      - 10 ns
      - everything but the APB unit
    * - apb_clk
@@ -378,57 +382,70 @@ Clocks and port budgets
 Uncertainty is 25 ps for setup and 8 ps for hold. The chip needs no phase relation between
 the two clocks. Every input is assumed driven by BUFx4_ASAP7_75t_R and every output drives
 5 fF. Each budget below is the maximum input or output delay, and every minimum delay is 0.
+A budget on clk is a share of the period and differs by grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 40 12 12 18 18
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Delay
+     - 1.2 GHz
+     - 1.3 GHz
    * - pgN_data, pgN_valid, pgN_last
      - clk
+     - input
      - 415 ps
-     -
+     - 383 ps
    * - pgN_ready
      - clk
-     -
+     - output
      - 415 ps
+     - 383 ps
    * - tbl_ready
      - clk
+     - input
      - 335 ps
-     -
+     - 309 ps
    * - tbl_data, tbl_valid, tbl_last
      - clk
-     -
+     - output
      - 335 ps
+     - 309 ps
    * - row_in_data, row_in_valid
      - clk
+     - input
      - 375 ps
-     -
+     - 346 ps
    * - row_out_data, row_out_valid
      - clk
-     -
+     - output
      - 375 ps
+     - 346 ps
    * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_rst_n
      - apb_clk
+     - input
      - 4 ns
-     -
+     - 4 ns
    * - apb_prdata, apb_pready, apb_pslverr
      - apb_clk
-     -
+     - output
+     - 4 ns
      - 4 ns
    * - rst_n, scan_en, scan_mode, scan_in[38:0]
      - clk
+     - input
      - 333 ps
-     -
+     - 308 ps
    * - scan_out[38:0]
      - clk
-     -
+     - output
      - 333 ps
+     - 308 ps
    * - scan_in[39], scan_out[39]
      - apb_clk
+     - both
      - 4 ns
      - 4 ns
 
@@ -460,9 +477,11 @@ inside their arcs.
      - 181 ps
      - 136 ps
 
-The top closes at +14.0 ps of setup slack at SS in the functional mode and +7.5 ps of hold
-slack at SS and +7.9 ps at FF (run etb-signoff-7). The worst setup path starts at a list macro, so that
-figure is an estimate.
+At 1.2 GHz the top closes at +14.0 ps of setup slack at SS in the functional mode and
++7.5 ps of hold slack at SS and +7.9 ps at FF (run etb-signoff-7). The worst setup path ends
+at a staging macro's chip enable, so that figure is an estimate. The top's port registers
+see their clock within 5% of the period of the mean arrival, 41.65 ps at 1.2 GHz and
+38.45 ps at 1.3 GHz.
 
 
 Resets
@@ -470,8 +489,9 @@ Resets
 
 rst_n (clk) and apb_rst_n (apb_clk) are active low and asynchronous at the pins, and each
 enters its own synchronizer. Either may be asserted alone, and no order is required between
-them at assertion or at release. rst_n is also timed like a scan pin (333 ps input delay),
-because in the shift mode it reaches the reset leaves through the synchronizer's bypass.
+them at assertion or at release. rst_n is also timed like a scan pin (40% of the clk period
+as input delay), because in the shift mode it reaches the reset leaves through the
+synchronizer's bypass.
 
 .. list-table::
    :header-rows: 1
@@ -482,14 +502,14 @@ because in the shift mode it reaches the reset leaves through the synchronizer's
      - While asserted
      - After release
    * - rst_n
-     - 16 clk cycles, with clk running
+     - 16 clk edges, with clk running (13.3 ns at 1.2 GHz, 12.3 ns at 1.3 GHz)
      - pgN_ready and tbl_valid fall at the fifth clk edge, and no ingest or table transfer
        completes after it. Pages, drains, staged pages and tables are discarded. The row
        bus and the APB port carry on, and STATUS.CORE_RESET reads 1.
      - The partitions clear their histograms with pgN_ready low, and pgN_ready can rise at
        the 70th edge. Page numbers start again from 0.
    * - apb_rst_n
-     - 4 apb_clk cycles, with apb_clk running
+     - 4 apb_clk edges, with apb_clk running
      - apb_pready falls at the third apb_clk edge and CTRL clears at the fourth. The core
        keeps running, and a BIST run that has started ends without an acknowledge.
      - The first APB transfer can complete at the fourth edge.
@@ -575,21 +595,24 @@ Colborne-ETB interface, section APB.
      - bits 3 to 0 for the staging macros 0 to 3, bit 4 the sort list, bit 5 the merge list,
        bits 6 and 7 the table buffers 0 and 1
 
-From an idle block the test takes 3,268 clk cycles (2.72 us) from the core's taking the
-request to BIST_ACK. The partitions' engines take 706 of them (640 for March C-, 64 for the
-clear that follows and 2 to start) and the top's engine 2,560. The request crosses into clk
-in 2 or 3 clk edges and the acknowledge back into apb_clk in 2 or 3 apb_clk edges, so
-software sees BIST_ACK about 2.75 us after its write (run views-1). Pages in progress and
-tables still to be sent lengthen the wait, and there is no time-out. A request that is set
-when the core leaves reset starts nothing, and it must be written to 0 and then to 1 once
-STATUS.CORE_RESET reads 0.
+From an idle block the test takes 3,268 clk cycles (2.72 us at 1.2 GHz, 2.51 us at
+1.3 GHz) from the core's taking the request to BIST_ACK. The partitions' engines take 706 of
+them (640 for March C-, 64 for the clear that follows and 2 to start) and the top's engine
+2,560. The request crosses into clk in 2 or 3 clk edges and the acknowledge back into
+apb_clk in 2 or 3 apb_clk edges, so software sees BIST_ACK about 2.75 us after its write at
+1.2 GHz (run views-1). At 1.3 GHz the testbench's polling saw it 2.57 us after the write
+(+test=reset_sweep in the bench check of etb_1300). Pages in progress and tables still to be
+sent lengthen the wait, and there is no time-out. A request that is set when the core leaves
+reset starts nothing, and it must be written to 0 and then to 1 once STATUS.CORE_RESET reads
+0.
 
 
 Power
 =====
 
 Power is standard-cell power at TT (0.70 V, 25 C) from the testbench's activity on the final
-netlists of both levels, without the SRAM macros (run own-checks-2).
+netlists of both levels, without the SRAM macros, at 1.2 GHz (run own-checks-2). The 1.3 GHz
+figures are not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -613,9 +636,10 @@ netlists of both levels, without the SRAM macros (run own-checks-2).
      - 7.51 mW
      - 22.7%
 
-The specification's limits are 15% for idle and 40% for one partition. For supply planning
-an enabled macro draws 1.5 mW (64x64 lane macro), 2.0 mW (256x32 staging macro) or 3.0 mW
-(256x64 list and table macros), which is 68 mW with all 40 enabled. These draws are the
+The specification's limits are 15% for idle and 40% for one partition at either grade. For
+supply planning an enabled macro draws 1.5 mW (64x64 lane macro), 2.0 mW (256x32 staging
+macro) or 3.0 mW (256x64 list and table macros) at 1.2 GHz, which is 68 mW with all 40
+enabled, and 1.63, 2.17 or 3.25 mW at 1.3 GHz, which is 73.8 mW. These draws are the
 specification's, not measured.
 
 
@@ -623,8 +647,9 @@ Static drop
 ===========
 
 The drops of the two levels add. The specification holds their sum to 3% per rail at 1.25
-times full load and shares it out as 2.0% at the top and 0.4% in the partition at full load
-(Colborne-ETB specification, section Power grid and IR drop). Two analyses are given. The
+times full load and shares it out at full load as 2.0% at the top and 0.4% in the partition
+at 1.2 GHz, and 2.1% and 0.3% at 1.3 GHz (Colborne-ETB specification, section Speed
+grades). The figures below are those of the 1.2 GHz grade. Two analyses are given. The
 sign-off command's analysis adds the stated macro draw to each macro's own Liberty power,
 which counts a lane macro at 5.5 mW. The project's own analysis takes every macro at its
 stated draw and all power at 1.25 times full load.

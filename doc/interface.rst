@@ -25,7 +25,8 @@ Ports of etb
      - in
      - 1
      -
-     - core clock, 1.2 GHz in func, 100 MHz in shift
+     - core clock, 1.2 GHz or 1.3 GHz in func by speed grade (Colborne-ETB specification,
+       section Speed grades), 100 MHz in shift
    * - rst_n
      - in
      - 1
@@ -456,8 +457,8 @@ change in the core reaches STATUS at the second or third apb_clk edge after it. 
 separately, and a read made as BIST_BUSY falls and BIST_ACK rises can show both set or
 both clear. A core reset of the minimum length sets CORE_RESET for at least one apb_clk
 cycle, which a read sees only if its setup phase ends in that cycle. Polling is sure to see
-a core reset only if it lasts more than two apb_clk periods (24 clk cycles). BIST_FAIL,
-BIST_FAIL_HIST and BIST_FAIL_TOP read 0 while BIST_ACK reads 0.
+a core reset only if it lasts more than two apb_clk periods, 25 clk edges at 1.2 GHz and 27
+at 1.3 GHz. BIST_FAIL, BIST_FAIL_HIST and BIST_FAIL_TOP read 0 while BIST_ACK reads 0.
 
 
 BIST

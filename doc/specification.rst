@@ -2,15 +2,16 @@
 Colborne-ETB specification
 ==========================
 
-Colborne-ETB builds the entropy-coding tables for one DDR5-4800 channel of a columnar
-database accelerator, which holds eight of these blocks. Four histogram partitions count
-the byte values of four columns' pages. At the end of each page a partition sends its 256
-counts to the table-building top, which sorts them, derives canonical Huffman code lengths
-limited to 11 bits by package-merge, normalizes the counts to a 2,048-state tANS table and
-streams the finished table to the page encoder. The block is built in ASAP7 and runs at
-1.2 GHz, half the channel's 2.4 GHz command clock, so 32 bytes a cycle match the
-channel's 38.4 GB/s. It also carries the scan engine's 512-bit row bus from its west edge
-to its east edge.
+Colborne-ETB builds the entropy-coding tables for one DDR5 channel of a columnar database
+accelerator, which holds eight of these blocks. Four histogram partitions count the byte
+values of four columns' pages. At the end of each page a partition sends its 256 counts to
+the table-building top, which sorts them, derives canonical Huffman code lengths limited to
+11 bits by package-merge, normalizes the counts to a 2,048-state tANS table and streams the
+finished table to the page encoder. The block is built in ASAP7 and runs at half the
+channel's command clock, so 32 bytes a cycle match the channel's bandwidth. It comes in two
+speed grades on one layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200
+channels (section Speed grades). It also carries the scan engine's 512-bit row bus from its
+west edge to its east edge.
 
 The ports, registers and protocols are specified in Colborne-ETB interface, and the table
 algorithms in Colborne-ETB table algorithms.
@@ -132,7 +133,7 @@ Clocks and modes
      - Domain
    * - clk
      - clk
-     - 0.833 ns (1.2 GHz)
+     - set by the speed grade
      - 10 ns
      - everything except the APB unit
    * - apb_clk
@@ -170,6 +171,178 @@ shift period.
 Signals cross between clk and apb_clk only through etb_sync (two flops, no reset) or as
 data that a synchronized level qualifies. The BIST fail bits are the only such data, and
 they are stable while the synchronized acknowledge is high.
+
+
+Speed grades
+============
+
+The block has two speed grades, which share one netlist and one layout, as one die is
+binned at two speeds. The 1.2 GHz grade serves DDR5-4800 channels and the 1.3 GHz grade
+DDR5-5200 channels, whose 2.6 GHz command clock it halves. The layout is implemented at
+0.769 ns, and the sign-off of each grade runs on that one layout. Each grade has its own
+sign-off configurations and its own design descriptions, which state its clk period, since
+the sign-off command runs the testbench at the period that the description states. The functional constraints of both
+levels take the grade from ETB_GRADE (1200 or 1300) and stop with an error without it.
+
+Only clk's period and the figures below change with the grade. apb_clk, the shift mode,
+uncertainty, OCV, the corners, the routing layers, the outline, the power and SLVT targets,
+the drop limit of 3% per rail at 1.25 times full load, the minimum reset lengths in edges
+(section Minimum lengths) and every figure counted in cycles are the same at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.2 GHz
+     - 1.3 GHz
+   * - channel
+     - DDR5-4800
+     - DDR5-5200
+   * - clk period in func
+     - 0.833 ns
+     - 0.769 ns
+   * - nominal ingest, 32 bytes a cycle
+     - 38.4 GB/s
+     - 41.6 GB/s
+   * - sign-off configurations
+     - etb, etb_hist
+     - etb_1300, etb_hist_1300
+   * - etb page ingest (pgN_data, pgN_valid, pgN_last, pgN_ready)
+     - 415 ps
+     - 383 ps
+   * - etb table link (tbl_data, tbl_valid, tbl_last, tbl_ready)
+     - 335 ps
+     - 309 ps
+   * - etb row bus (row_in_*, row_out_*)
+     - 375 ps
+     - 346 ps
+   * - etb rst_n, and scan ports on clk in func
+     - 333 ps
+     - 308 ps
+   * - etb_hist page ingest (pg_data, pg_valid, pg_last, pg_ready)
+     - 500 ps
+     - 468 ps
+   * - etb_hist count link, BIST lines and rst_n
+     - 400 ps
+     - 369 ps
+   * - etb_hist scan ports in func
+     - 333 ps
+     - 308 ps
+   * - port skew at the top's port registers, at most
+     - 41.65 ps
+     - 38.45 ps
+   * - static drop at full load, top
+     - 2.0%
+     - 2.1%
+   * - static drop at full load, partition
+     - 0.4%
+     - 0.3%
+   * - stated draw of an enabled macro, 64x64, 256x32 and 256x64
+     - 1.5, 2.0 and 3.0 mW
+     - 1.63, 2.17 and 3.25 mW
+   * - longest table interval, 8,192 cycles
+     - 6.82 us
+     - 6.30 us
+
+The port budgets keep their share of the period, rounded to the picosecond (section Port
+budgets). The partition's page ingest budget adds the same 85 ps at both grades, because the
+north strip's buffer and its wire are a delay of the layout and do not scale. The port-skew
+limit is 5% of the period, so it shrinks too, and port registers take no useful skew at
+either grade. The row-bus stage flops carry both this limit and the tightest clock-pin slew
+(57.9 ps against 60 ps at TT and 32.9 ps of port skew in run etb-signoff-7), so their
+leaves are built for slew with the skew in view. One more buffer level there would fail the
+1.3 GHz skew limit while the 1.2 GHz one still passes.
+
+The drop shares still add to 2.4% at full load, which is 3% at 1.25 times full load.
+Dynamic power rises with the clock, by 8% from 1.2 to 1.3 GHz, and the drop with it. The
+partition read 0.23% at 1.2 GHz (run etb_hist-signoff-6), about 0.25% scaled, so 0.1% of
+its share moves to the top, whose 1.86% (run etb-signoff-7) scales to about 2.02%. Both
+scaled figures are estimates. The stated macro draws scale with the clock (1.5 mW x 13/12
+is 1.625 mW), and the top's drop takes each partition at the power of the partition's own
+sign-off run at the same grade.
+
+Timing at 1.3 GHz
+-----------------
+
+At 0.769 ns every path inside a level has 64 ps less than at 0.833 ns. A path from a port
+loses less, because its budget shrinks with the period, and a path that crosses a partition
+boundary inside the block loses the whole 64 ps. The paths below are the ones expected to
+limit the grade. Their slacks come from the release 1.0 layout at 0.833 ns, and the figures
+at 0.769 ns are scaled from them and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 16 20
+
+   * - Path, SS, func
+     - Setup slack at 0.833 ns
+     - Run
+     - At 0.769 ns, scaled
+   * - package-merge state to a staging macro's chip enable, top
+     - +14.0 ps
+     - etb-signoff-7
+     - about -50 ps
+   * - lane read data to the reduction tree, partition
+     - +30.2 ps
+     - etb_hist-signoff-6
+     - about -34 ps
+   * - u_hist0 pg_valid to its beat register, through the top's ingest port
+     - +25.2 ps
+     - views-1
+     - about -7 ps
+   * - u_hist3 bist_done to the top's BIST unit
+     - +53.2 ps
+     - views-1
+     - about -11 ps
+
+The lane's forwarded increment behind the macro read (section Lane) is the other known
+limiter. LVT and SLVT cells are the first means to close these paths, within the SLVT share
+and the idle target, then placement and the clock tree, and RTL changes last, each with its
+reason from a timing report.
+
+Bench figures at each grade
+---------------------------
+
+The testbench counts in clk cycles and takes the period from its period_ns plusarg. The
+sign-off command's bench check (checks lock, design and bench only) of etb and of etb_1300,
+on the RTL frozen at commit d65bff0, passed all twelve runs at each period and gave the
+figures below from +test=workload, except the acknowledge time, which +test=reset_sweep
+measures by polling STATUS. The bench check of etb_hist_1300 ran the same twelve runs at
+0.769 ns and passed with the same figures. Every figure counted in cycles is equal at both
+periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 0.833 ns
+     - 0.769 ns
+   * - FIGURE table_interval_cycles (limit 8,192)
+     - 7,383 (6.15 us)
+     - 7,383 (5.68 us)
+   * - FIGURE build_cycles
+     - 7,379
+     - 7,379
+   * - FIGURE table_out_cycles
+     - 285
+     - 285
+   * - FIGURE page_gap_cycles
+     - 263
+     - 263
+   * - sustained ingest, 31.75 bytes a cycle (section Throughput)
+     - 38.1 GB/s
+     - 41.3 GB/s
+   * - power window of the workload run, 23,999 cycles
+     - 405.254 to 20,396.421 ns
+     - 379.501 to 18,834.732 ns
+   * - BIST_ACK seen after the request is written, from idle
+     - 2,790 ns
+     - 2,570 ns
+
+Of the 1.3 GHz sign-off only these checks have been run. Every other check of etb_1300 and
+etb_hist_1300 (power, drop, timing, the clock tree, the layout and the rest) is not yet run.
 
 
 Resets
@@ -222,26 +395,67 @@ Both resets
 Minimum lengths
 ---------------
 
+A length counts the rising edges of the reset's own clock at which the pin is low outside
+the capture window of the synchronizer's first flop. A source that is not timed to that
+clock must hold the pin one period longer, because the edge nearest either end of the pulse
+can resolve either way.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 14 34 26 26
 
    * - Reset
      - Minimum
-     - Derivation
+     - At 1.2 GHz
+     - At 1.3 GHz
    * - rst_n
-     - 16 clk cycles, with clk running
-     - The synchronizer takes 2 edges, the tree stage 1 and the leaves 1. The port
-       registers clear at edge 5 and every other register at edge 6. The gate latches are
-       transparent while clk is low, so a gate whose enable includes the leaf opens for
-       edge 5 and adds no cycle. The leaf stays low as long as the pin, and the
-       STATUS.CORE_RESET synchronizer in apb_clk catches it only if it is held for more than
-       one 10 ns period plus the flop's capture window. 13 cycles (10.8 ns) would do, and 16
-       cycles (13.3 ns) give a margin.
+     - 16 clk edges, with clk running
+     - 13.3 ns
+     - 12.3 ns
    * - apb_rst_n
-     - 4 apb_clk cycles, with apb_clk running
-     - The synchronizer takes 2 edges, pready clears at edge 3 and the other registers at
-       edge 4.
+     - 4 apb_clk edges, with apb_clk running
+     - 40 ns
+     - 40 ns
+
+rst_n must cover the core's reset tree and one APB period. The synchronizer takes 2 edges,
+the tree stage 1 and the leaves 1, so every leaf is low from edge 4 for as many edges as the
+pin was seen low. The port registers clear at edge 5 and every other register at edge 6,
+from the one-flop copy. The gate latches are transparent while clk is low, so a gate whose
+enable includes the leaf opens for edge 5 and adds no cycle, and a register that clears from
+the copy behind such a gate needs the leaf low at 2 edges. The tree and the gates are
+therefore covered from 2 edges on at either grade.
+
+The longer need is STATUS.CORE_RESET. The top units' leaf also drives an etb_sync in apb_clk,
+which catches it for certain only if the leaf stays low for more than one 10 ns period plus
+that synchronizer's capture window. A pin seen low at N edges holds the leaf low for exactly
+N clk periods, so N periods must exceed 10 ns at each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Grade
+     - Period
+     - Fewest edges over 10 ns
+     - 16 edges, margin over 10 ns
+   * - 1.2 GHz
+     - 0.833 ns
+     - 13 (10.83 ns)
+     - 13.33 ns, 3.33 ns
+   * - 1.3 GHz
+     - 0.769 ns
+     - 14 (10.77 ns)
+     - 12.30 ns, 2.30 ns
+
+13 edges, which would do at 1.2 GHz, last 10.0 ns at 1.3 GHz and no longer exceed one APB
+period. The minimum stays 16 edges at both grades, with more than 2 ns to spare against the
+synchronizer's setup and hold. A core reset that STATUS polling must see for certain has to
+last more than two APB periods (Colborne-ETB interface, section APB).
+
+apb_rst_n takes 2 edges in its synchronizer, apb_pready clears at edge 3 and the other
+registers at edge 4. What the APB unit sends into clk (BIST_REQ) is a register level that
+holds for at least one apb_clk period, far longer than a clk period plus a capture window
+at either grade, so this length does not depend on the grade.
 
 The histogram clear is not part of either length. It starts after release, takes 64 cycles
 in every partition in parallel and holds pg_ready low, which is how a reset of any length,
@@ -323,8 +537,8 @@ exactly 65,535 does not set the flag.
 
 The forwarded increment is the critical path of the partition. The 240 ps read (218 ps with
 the 10% derate), the 64-bit forward mux, a 16-bit incrementer, the saturation mux, the write
-setup and OCV come to about 680 ps at SS in LVT against the 808 ps left after uncertainty.
-Placed timing must confirm it in the first trial.
+setup and OCV come to about 680 ps at SS in LVT against the 808 ps left after uncertainty
+at 1.2 GHz and 744 ps at 1.3 GHz. Placed timing must confirm it in the first trial.
 
 Drain
 -----
@@ -515,13 +729,13 @@ wait. Each engine thus starts only when the macros that it tests hold no live da
 Table-build cycle budget
 ========================
 
-The builder must finish a table every 8,192 cycles or less with all 256 symbols present. At
-n = 256 every pass moves one item a cycle. The cycles below are the means over the eight
-256-symbol builds of the testbench's workload run (+test=workload) on the RTL frozen at
-commit d65bff0. The testbench marks each phase at the macros' pins, by the load's first
-staging read, the first package-merge read of the staging macro, the first staging read for
-the normalized counts, and the first sort list read and the last table buffer write of the
-symbol-order pass.
+The builder must finish a table every 8,192 cycles or less with all 256 symbols present, at
+either speed grade. At n = 256 every pass moves one item a cycle. The cycles below are the
+means over the eight 256-symbol builds of the testbench's workload run (+test=workload) on
+the RTL frozen at commit d65bff0. The testbench marks each phase at the macros' pins, by the
+load's first staging read, the first package-merge read of the staging macro, the first
+staging read for the normalized counts, and the first sort list read and the last table
+buffer write of the symbol-order pass.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +771,8 @@ A package-merge list holds at most 2n - 2 = 510 items, and list j holds n leaves
 the items of list j + 1. The same run gives FIGURE table_interval_cycles 7,383 over 7
 intervals, 809 cycles (10%) under 8,192. A table's 257 beats leave on the link in FIGURE
 table_out_cycles 285 from its header to its last beat, with tbl_ready high in 90% of the
-cycles, while the builder fills the other buffer.
+cycles, while the builder fills the other buffer. The workload run at 0.769 ns gives the same
+cycle counts (section Speed grades).
 
 
 Throughput
@@ -568,7 +783,8 @@ for the 263 cycles of section Drain, 256 counts at one a cycle (limited by the s
 and 7 cycles to fill the read and reduction pipeline and to raise pg_ready again. The
 testbench's workload run at commit d65bff0 gives FIGURE page_gap_cycles 263. A page
 therefore costs 33,031 cycles, and four partitions sustain 4 x 262,144 / 33,031 = 31.75
-bytes a cycle, 0.8% below the nominal 32.
+bytes a cycle, 0.8% below the nominal 32, at either grade. Section Speed grades gives the
+rate in GB/s.
 
 The gap is accepted. Ingest uses each lane macro's one read port every cycle, so the drain
 cannot overlap a page. A 256-count buffer (4,864 flip-flops a partition) would cut the drain
@@ -757,9 +973,10 @@ Power grid and IR drop
 VDD and VSS bumps alternate on a 50 um array over the die, from a VDD bump at (25, 25) um,
 and the IR sources are the bump positions on M9. Static drop must stay within 3% per rail
 at 1.25 times full load, which is 2.4% at full load because static drop scales with
-current. Because the drops of the two levels add, the 2.4% is split into 2.0% at the top
-and 0.4% in the partition. For IR, enabled macros draw 1.5 mW (64x64), 2.0 mW (256x32) and
-3.0 mW (256x64).
+current. Because the drops of the two levels add, the 2.4% is split between the top and the
+partition, and for IR every enabled macro draws a stated power. Both the split and the draws
+depend on the speed grade (section Speed grades). The grid below was designed for the
+1.2 GHz split of 2.0% at the top and 0.4% in the partition.
 
 Each bump is modelled as its 16 um pad on the M9 straps of its net, since point sources on
 an M8 and M9 mesh already read about 1.6%. M8 and M9 carry power only, so their straps are
@@ -770,9 +987,9 @@ Drop model at the top
 ---------------------
 
 The sign-off command times the top's drop with each macro at its Liberty power plus the
-stated draw, and each partition at the power of its own sign-off run, 46.6 mW (run
-etb_hist-signoff-6), which is 66.6 mA at 0.7 V. The four partitions draw 266 mA of the
-top's 353 mA. The model feeds each supply pin shape of a hardened block at one node, the
+stated draw, and each partition at the power of its own sign-off run at the same grade. At
+1.2 GHz that is 46.6 mW (run etb_hist-signoff-6), which is 66.6 mA at 0.7 V, and the four
+partitions draw 266 mA of the top's 353 mA. The model feeds each supply pin shape of a hardened block at one node, the
 one nearest the block's middle row, so each partition's 66.6 mA enters its 25 M5 pins of
 each net 43.2 um above its south edge, about 2.7 mA a pin. The grid is sized for that
 current path, from the bumps down M9, along M8, down M7 and M6 to the middle row, and
@@ -857,8 +1074,10 @@ gates sit at the partition, lane and top-unit roots.
 Port budgets
 ============
 
-Budgets are input and output delays against the port's own clock. Every input is driven by
-BUFx4_ASAP7_75t_R and every output drives 5 fF, at both levels.
+Budgets are input and output delays against the port's own clock, and count from the mean
+clock arrival at the level's registers. Every input is driven by BUFx4_ASAP7_75t_R and every
+output drives 5 fF, at both levels. A budget on clk is a share of the period, and section
+Speed grades gives it in ps for each grade.
 
 .. list-table::
    :header-rows: 1
@@ -870,40 +1089,53 @@ BUFx4_ASAP7_75t_R and every output drives 5 fF, at both levels.
      - Set by
    * - etb
      - pgN_data, pgN_valid, pgN_last, and pgN_ready as output
-     - 415 ps
+     - 49.8% of the period
      - the page source
    * - etb
      - tbl_data, tbl_valid, tbl_last, and tbl_ready as input
-     - 335 ps
+     - 40.2% of the period
      - the page encoder
    * - etb
      - row_in_*, row_out_*
-     - 375 ps
+     - 45.0% of the period
      - the scan engine
+   * - etb
+     - rst_n, and scan_* on clk in func
+     - 40% of the period
+     - timed like a scan pin, so that the synchronizer and its shift-mode bypass both see
+       a bounded arrival
    * - etb
      - apb_*
      - 4 ns (apb_clk)
      - the APB fabric
    * - etb_hist
      - pg_data, pg_valid, pg_last, and pg_ready as output
-     - 500 ps
-     - the top's 415 ps plus 85 ps for the north strip buffer and its wire
+     - the top's budget plus 85 ps
+     - the top's ingest budget and the north strip's buffer and its wire
    * - etb_hist
      - cnt_*, bist_*, rst_n
-     - 400 ps
-     - a split that leaves the partition 433 ps and the top 400 ps of the period, with
-       the tree balancing both ends
+     - 48.0% of the period
+     - a split of the period between the top and the partition (400 ps and 433 ps at
+       1.2 GHz, 369 ps and 400 ps at 1.3 GHz), with the tree balancing both ends
+   * - etb_hist
+     - scan_* in func
+     - 40% of the period
+     - as the top's scan pins
    * - both
      - scan_* in shift
      - 40% of the 10 ns period
      - the tester
+
+At every corner the clock of each register on a port path of the top must arrive within 5%
+of the period of the mean arrival, so port registers take no useful skew.
 
 
 Power
 =====
 
 Power is standard-cell power at TT (0.7 V, 25 C) from the testbench's activity on the final
-netlist, without the macros.
+netlist, without the macros. Each grade's power is taken at its own clk period, from the
+testbench run at that period, against the same targets.
 
 .. list-table::
    :header-rows: 1
@@ -914,8 +1146,8 @@ netlist, without the macros.
      - Target
    * - full load
      - +test=workload, the marked window of at least 10,000 cycles with all four partitions
-       streaming random bytes, tables building and the row bus toggling at 50%. At commit
-       d65bff0 the window is 405.254 ns to 20,396.421 ns (23,999 cycles).
+       streaming random bytes, tables building and the row bus toggling at 50%. The
+       window of each grade is given in section Bench figures at each grade.
      - reference
    * - idle
      - +test=idle, clocks running, no traffic, no macro enabled
