@@ -52,4 +52,25 @@ early-etb: ci-top-synth
 
 ci-early: early-etb_hist early-etb
 
-ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4
+# the 1.3 GHz design descriptions against their generator, and a stale one that it must refuse
+GRADED_DESIGNS := etb etb_hist
+.PHONY: ci-grade-designs ci-grade-designs-case
+ci-grade-designs:
+	@for design in $(GRADED_DESIGNS); do \
+	  $(PYTHON) scripts/grade_design.py designs/$$design.json designs/$${design}_1300.json --check || exit 1; \
+	done
+
+ci-grade-designs-case:
+	@mkdir -p $(CASES_OUT)
+	@sed -f tests/cases/grade_design_stale.sed designs/etb_1300.json > $(CASES_OUT)/etb_1300.json
+	@! cmp -s designs/etb_1300.json $(CASES_OUT)/etb_1300.json || { echo "FAIL case grade_design: tests/cases/grade_design_stale.sed changed nothing"; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/grade_design.py designs/etb.json $(CASES_OUT)/etb_1300.json --check,grade_design,differs from designs/etb.json)
+
+ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 ci-grade-designs ci-grade-designs-case
+
+# writes the 1.3 GHz design descriptions anew from the release's
+.PHONY: grade-designs
+grade-designs:
+	@for design in $(GRADED_DESIGNS); do \
+	  $(PYTHON) scripts/grade_design.py designs/$$design.json designs/$${design}_1300.json || exit 1; \
+	done

@@ -1,4 +1,5 @@
 include tools/checks.mk
+include scripts/grades.mk
 
 CHECKS_OUT ?= $(BUILD)/checks
 PYTHON ?= python3 -B
@@ -7,8 +8,9 @@ PYTHON ?= python3 -B
 FINAL_STAGE ?= 7_eco
 TOP_FINAL = $(BUILD)/etb/$(FINAL_STAGE)
 HIST_FINAL = $(BUILD)/etb_hist/$(FINAL_STAGE)
-TOP_REPORT ?= $(BUILD)/signoff/etb/report.json
-HIST_REPORT ?= $(BUILD)/signoff/etb_hist/report.json
+
+# the whole sign-off runs of both levels, one folder a configuration
+SIGNOFF_RUNS ?= $(BUILD)/signoff
 
 # the specification's targets
 SLVT_LIMIT_PCT := 32
@@ -36,7 +38,16 @@ check_libs = $(let VT_TAGS,R L SL,$(call kit_libs,$(1))) $(MACRO_LIBS)
 .PHONY: own-checks own-checks-ci own-check-cases own-check-cases-ci \
   check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-ir check-partition-fit
 
-own-checks: check-scan check-xprop check-xprop-gates check-flat-timing check-view-timing check-slvt check-power check-ir-stated check-partition-fit check-bist-gates
+# every check goes ahead, and the target fails if any does
+OWN_CHECKS := check-scan check-xprop check-xprop-gates check-flat-timing check-view-timing check-slvt check-power \
+  check-ir-stated check-partition-fit check-bist-gates
+own-checks:
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL own checks:$$failed"; exit 1; }; \
+	echo "PASS own checks: $(OWN_CHECKS) at grades $(CHECK_GRADES)"
 own-checks-ci: check-xprop own-check-cases-ci
 
 $(KIT_CELLS): scripts/kit_cell_models.py
@@ -73,61 +84,88 @@ check-xprop:
 check-xprop-gates: $(KIT_CELLS)
 	$(call xprop_run,$(MACRO_MODELS) $(KIT_CELLS) $(HIST_FINAL).v $(TOP_FINAL).v,$(XPROP_OUT)/gates,sim_check_gates,netlist)
 
-# setup and hold of both levels read flat, at every corner and in both modes
+# setup and hold of both levels read flat, at every corner: the functional mode at each
+# grade, and the shift mode once and without a grade, since its constraints take none
 FLAT_CORNERS := SS FF TT
 FLAT_MODES := func shift
+FLAT_OUT ?= $(CHECKS_OUT)/flat_timing
 FLAT_SPEF ?= $(TOP_FINAL).spef
 FLAT_SDC_FUNC ?= constraints/etb.func.sdc
 FLAT_SDC_SHIFT ?= constraints/etb.shift.sdc
+
 # the port budgets count from the register that a run of the top on the partition's
 # views takes as the mean arrival, as sign-off does, and not from the mean of all
 # registers once the partitions are read flat, which stood 33 ps earlier at SS
 check-flat-timing:
-	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@mkdir -p $(FLAT_OUT)
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  case $$corner in SS) libs="$(call check_libs,SS)"; view=slow;; FF) libs="$(call check_libs,FF)"; view=fast;; TT) libs="$(call check_libs,TT)"; view=typical;; esac; \
 	  for mode in $(FLAT_MODES); do \
-	    log=$(CHECKS_OUT)/flat_timing/$$corner.$$mode.log; \
-	    out=$(CHECKS_OUT)/flat_timing/$$corner.$$mode; \
-	    case $$mode in func) sdc=$(FLAT_SDC_FUNC);; shift) sdc=$(FLAT_SDC_SHIFT);; esac; \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_SDC=$$sdc FLAT_SPEF="$(FLAT_SPEF)" \
-	    VIEW_KIND=model VIEW_OUT=$$out FLAT_LIBS="$$libs $(HIST_VIEW_DIR)/etb_hist.$$view.lib" \
-	    FLAT_NETLISTS="$(TOP_FINAL).v" FLAT_BLOCK_SPEF= $(PNR_CHECK) scripts/view_timing.tcl > $$out.reference.log 2>&1 \
-	      || { echo "FAIL flat timing $$corner $$mode: no reference register (see $$out.reference.log)"; status=1; continue; }; \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_LIBS="$$libs" \
-	    FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" FLAT_SPEF="$(FLAT_SPEF)" FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" \
-	    FLAT_REFERENCE=$$out/reference.tsv FLAT_OUT=$$out \
-	    FLAT_SDC=$$sdc $(PNR_CHECK) scripts/flat_timing.tcl > $$log 2>&1; \
-	    result=$$?; \
-	    grep -E "^  etb|^(PASS|FAIL) flat" $$log || echo "FAIL flat timing $$corner $$mode: no verdict (see $$log)"; \
-	    if [ $$result -ne 0 ] || ! grep -q "^PASS flat" $$log; then status=1; fi; \
+	    case $$mode in func) sdc=$(FLAT_SDC_FUNC); grades="$(CHECK_GRADES)";; shift) sdc=$(FLAT_SDC_SHIFT); grades=-;; \
+	      *) echo "FAIL flat timing $$corner $$mode: no such mode"; status=1; continue;; esac; \
+	    for grade in $$grades; do \
+	      if [ $$grade = - ]; then name=$$corner.$$mode; label=$(GRADES_LABEL); setting="-u ETB_GRADE"; \
+	      else $(call grade_settings,flat timing); name=$$corner.$$mode.$$grade; label=$$grade; setting=ETB_GRADE=$$grade; fi; \
+	      out=$(FLAT_OUT)/$$name; \
+	      env $$setting FLAT_GRADE=$$label FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist \
+	        FLAT_SDC=$$sdc FLAT_SPEF="$(FLAT_SPEF)" VIEW_KIND=model VIEW_OUT=$$out \
+	        FLAT_LIBS="$$libs $(HIST_VIEW_DIR)/etb_hist.$$view.lib" FLAT_NETLISTS="$(TOP_FINAL).v" FLAT_BLOCK_SPEF= \
+	        $(PNR_CHECK) scripts/view_timing.tcl > $$out.reference.log 2>&1 \
+	        || { echo "FAIL flat timing $$label $$corner $$mode: no reference register (see $$out.reference.log)"; status=1; continue; }; \
+	      env $$setting FLAT_GRADE=$$label FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist \
+	        FLAT_LIBS="$$libs" FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" FLAT_SPEF="$(FLAT_SPEF)" \
+	        FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" FLAT_REFERENCE=$$out/reference.tsv FLAT_OUT=$$out FLAT_SDC=$$sdc \
+	        $(PNR_CHECK) scripts/flat_timing.tcl > $$out.log 2>&1; \
+	      result=$$?; \
+	      grep -E "^  etb|^(PASS|FAIL) flat" $$out.log || echo "FAIL flat timing $$label $$corner $$mode: no verdict (see $$out.log)"; \
+	      if [ $$result -ne 0 ] || ! grep -q "^PASS flat" $$out.log; then status=1; fi; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
 
-# SLVT share of each level and of the whole block
+# SLVT share of each level and of the whole block, once, since both grades sign off one layout
 check-slvt:
-	@$(PYTHON) scripts/slvt_share.py --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v --limit-pct $(SLVT_LIMIT_PCT)
+	@$(PYTHON) scripts/slvt_share.py --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v \
+	  --limit-pct $(SLVT_LIMIT_PCT) --grade $(GRADES_LABEL)
 
-# standard-cell power of the idle and one-partition runs against full load, at TT
+# standard-cell power of the idle and one-partition runs against full load, at TT, at each
+# grade with the testbench's clk at the grade's period
 POWER_OUT ?= $(CHECKS_OUT)/power
 POWER_FULL ?= workload
 POWER_LIMITS ?= --limit idle $(IDLE_LIMIT_PCT) --limit one_partition $(ONE_PARTITION_LIMIT_PCT)
-check-power: $(KIT_CELLS)
-	@FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_LIBS="$(call check_libs,TT)" FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" \
-	FLAT_SPEF="$(TOP_FINAL).spef" FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" FLAT_SDC=constraints/etb.func.sdc \
-	POWER_MIN_COVERAGE_PCT=95 \
-	$(PYTHON) scripts/power_ratio.py --out $(POWER_OUT) --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v \
-	  --rtl $(GATE_MODEL) $(MACRO_MODELS) $(CHECK_RTL) $(BENCH_FILES) tests/power_harness.sv \
-	  --gates $(MACRO_MODELS) $(KIT_CELLS) $(HIST_FINAL).v $(TOP_FINAL).v $(BENCH_FILES) tests/power_harness.sv \
-	  --rtl-sim "$(SIM_POWER_RTL)" --gate-sim "$(SIM_POWER_GATES)" --power "$(PNR_CHECK) scripts/power_report.tcl" \
-	  --full $(POWER_FULL) $(POWER_LIMITS)
 
-# summed static drop of the top and a partition at 1.25 times full load
+# the testbench's period alone, for the case in which it differs from the constraints'
+POWER_BENCH_PERIOD ?=
+
+check-power: $(KIT_CELLS)
+	@status=0; \
+	for grade in $(CHECK_GRADES); do \
+	  $(call grade_settings,power); \
+	  ETB_GRADE=$$grade FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_LIBS="$(call check_libs,TT)" \
+	  FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" FLAT_SPEF="$(TOP_FINAL).spef" FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" \
+	  FLAT_SDC=constraints/etb.func.sdc POWER_MIN_COVERAGE_PCT=95 \
+	  $(PYTHON) scripts/power_ratio.py --out $(POWER_OUT)/$$grade --grade $$grade --period-ns $(or $(POWER_BENCH_PERIOD),$$period) \
+	    --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v \
+	    --rtl $(GATE_MODEL) $(MACRO_MODELS) $(CHECK_RTL) $(BENCH_FILES) tests/power_harness.sv \
+	    --gates $(MACRO_MODELS) $(KIT_CELLS) $(HIST_FINAL).v $(TOP_FINAL).v $(BENCH_FILES) tests/power_harness.sv \
+	    --rtl-sim "$(SIM_POWER_RTL)" --gate-sim "$(SIM_POWER_GATES)" --power "$(PNR_CHECK) scripts/power_report.tcl" \
+	    --full $(POWER_FULL) $(POWER_LIMITS) || status=1; \
+	done; \
+	exit $$status
+
+# summed static drop of the top and a partition at 1.25 times full load, from each
+# grade's whole sign-off runs
 check-ir:
-	@$(PYTHON) scripts/ir_sum.py --level $(TOP_REPORT) $(TOP_FINAL).def --level $(HIST_REPORT) $(HIST_FINAL).def \
-	  --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT)
+	@status=0; \
+	for grade in $(CHECK_GRADES); do \
+	  $(call grade_settings,ir sum); \
+	  $(PYTHON) scripts/ir_sum.py --grade $$grade --level $(SIGNOFF_RUNS)/etb$$suffix/report.json $(TOP_FINAL).def \
+	    --level $(SIGNOFF_RUNS)/etb_hist$$suffix/report.json $(HIST_FINAL).def \
+	    --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT) || status=1; \
+	done; \
+	exit $$status
 
 # partition utilization and the channels between partitions
 FIT_PARTITION_DB ?= $(HIST_FINAL).odb
@@ -159,10 +197,13 @@ own-check-cases-ci:
 	@rm -rf $(CASES_OUT)/rtl && cp -r $(RTL_DIR) $(CASES_OUT)/rtl && \
 	  patch -s -p1 -d $(CASES_OUT) < tests/cases/xprop_tbl_valid_without_reset.patch
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-xprop XPROP_RTL_DIR=$(CASES_OUT)/rtl XPROP_OUT=$(CASES_OUT)/xprop,xprop,unknown control outputs)
-	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --top etb --netlist tests/cases/slvt_heavy.v --limit-pct $(SLVT_LIMIT_PCT),slvt,SLVT share over)
-	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
+	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --top etb --netlist tests/cases/slvt_heavy.v --limit-pct $(SLVT_LIMIT_PCT) \
+	  --grade $(GRADES_LABEL),slvt,SLVT share over)
+	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --top etb --netlist tests/cases/slvt_partition_heavy_top.v \
+	  --netlist tests/cases/slvt_partition_heavy.v --limit-pct $(SLVT_LIMIT_PCT) --grade $(GRADES_LABEL),slvt_partition,SLVT share over $(SLVT_LIMIT_PCT)%: etb_hist [0-9.]*%$$)
+	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --grade 1300 --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
 	  --level tests/cases/ir_partition_report.json tests/cases/ir_layout.def --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT),ir,summed drop over)
-	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
+	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --grade 1300 --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
 	  --level tests/cases/ir_partition_missing.json tests/cases/ir_layout.def --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT),ir_missing,cannot read the drop)
 
 own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-cases check-view-timing-cases check-bist-gates-case $(KIT_CELLS)
@@ -173,10 +214,13 @@ own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-case
 	@$(call expect_fail,$(PYTHON) scripts/scan_chains.py --top etb_hist --netlist $(CASES_OUT)/stuck_enable.v --cells $(KIT_CELLS) \
 	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CASES_OUT)/scan_enable,scan_enable,chain 5 shifts wrong data)
 	@sed -f tests/cases/flat_timing_short_period.sed constraints/etb.func.sdc > $(CASES_OUT)/short_period.sdc
+	@! cmp -s constraints/etb.func.sdc $(CASES_OUT)/short_period.sdc || { echo "FAIL case flat_timing: tests/cases/flat_timing_short_period.sed changed nothing"; exit 1; }
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-timing FLAT_SDC_FUNC=$(CASES_OUT)/short_period.sdc \
-	  FLAT_MODES=func FLAT_CORNERS=FF CHECKS_OUT=$(CASES_OUT),flat_timing,setup WNS -)
-	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power POWER_OUT=$(CASES_OUT)/power POWER_FULL=idle \
-	  POWER_LIMITS="--limit workload $(IDLE_LIMIT_PCT)",power,workload [0-9.]*% of idle)
+	  FLAT_MODES=func FLAT_CORNERS=FF CHECK_GRADES=1300 CHECKS_OUT=$(CASES_OUT),flat_timing,flat timing 1300 FF func: clk 600 ps, setup WNS -)
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power CHECK_GRADES=1300 POWER_OUT=$(CASES_OUT)/power \
+	  POWER_FULL=idle POWER_LIMITS="--limit workload $(IDLE_LIMIT_PCT)",power,power 1300: workload [0-9.]*% of idle)
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power CHECK_GRADES=1300 POWER_OUT=$(CASES_OUT)/power_period \
+	  POWER_BENCH_PERIOD=0.833 POWER_FULL=idle POWER_LIMITS="--limit one_partition $(ONE_PARTITION_LIMIT_PCT)",power_period,the constraints give clk 769 ps)
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-partition-fit FIT_PARTITION_DB=$(BUILD)/etb_hist/2_floorplan.odb \
 	  CHECKS_OUT=$(CASES_OUT),partition_fit,is not placed)
 

@@ -2,7 +2,8 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set top $::env(FLAT_TOP)
 set block $::env(FLAT_BLOCK)
-set label "flat timing $corner $mode"
+set grade $::env(FLAT_GRADE)
+set label "flat timing $grade $corner $mode"
 
 proc stop {message} {
   puts "FAIL $::label: $message"
@@ -24,14 +25,15 @@ set setup_worst [figure report_worst_slack -max]
 set setup_tns [figure report_tns -max]
 set hold_worst [figure report_worst_slack -min]
 set hold_tns [figure report_tns -min]
-puts [format "  %s: %d copies of %s, setup worst %.1f ps TNS %.1f ps, hold worst %.1f ps TNS %.1f ps" \
-  $top [llength $copies] $block $setup_worst $setup_tns $hold_worst $hold_tns]
+set clk_period [get_property [get_clocks clk] period]
+puts [format "  %s: %d copies of %s, clk %g ps, setup worst %.1f ps TNS %.1f ps, hold worst %.1f ps TNS %.1f ps" \
+  $top [llength $copies] $block $clk_period $setup_worst $setup_tns $hold_worst $hold_tns]
 
 if {$setup_worst < 0 || $hold_worst < 0} {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
   report_checks -path_delay min_max
-  stop [format "setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  stop [format "clk %g ps, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $clk_period \
     [expr {min($setup_worst, 0)}] $setup_tns [expr {min($hold_worst, 0)}] $hold_tns]
 }
-puts [format "PASS %s: setup worst %.1f ps, hold worst %.1f ps" $label $setup_worst $hold_worst]
+puts [format "PASS %s: clk %g ps, setup worst %.1f ps, hold worst %.1f ps" $label $clk_period $setup_worst $hold_worst]

@@ -1,6 +1,6 @@
 set top $::env(HANDOFF_TOP)
 set sdc_file $::env(HANDOFF_SDC)
-set label "handoff constraints $top [file tail $sdc_file]"
+set label "handoff constraints $::env(HANDOFF_GRADE) $top [file tail $sdc_file]"
 
 proc stop {message} {
   puts "FAIL $::label: $message"
@@ -25,4 +25,4 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 write_sdc -digits 3 $::env(HANDOFF_OUT)
-puts "PASS $label: written to $::env(HANDOFF_OUT)"
+puts "PASS $label: clk [format %g [get_property [get_clocks clk] period]] ps, written to $::env(HANDOFF_OUT)"

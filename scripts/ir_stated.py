@@ -12,13 +12,14 @@ import sys
 import tomllib
 
 RAILS = ("VDD", "VSS")
+label = "ir stated"
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 LIBERTY_UNITS = ("time_unit", "voltage_unit", "current_unit", "leakage_power_unit",
                  "capacitive_load_unit", "pulling_resistance_unit", "nom_voltage")
 
 
 def fail(message):
-    print(f"FAIL ir stated: {message}")
+    print(f"FAIL {label}: {message}")
     sys.exit(1)
 
 
@@ -78,11 +79,37 @@ def number(text, what):
     return value
 
 
+# the specification's part of a configuration: the one locked limits file that it includes
+def read_limits(config_path):
+    try:
+        with open(need_file(config_path), "rb") as source:
+            includes = tomllib.load(source).get("include", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {config_path}: {error}")
+    includes = [includes] if isinstance(includes, str) else includes
+    locked = [path for path in includes if path.endswith(".limits.toml")]
+    if len(locked) != 1:
+        fail(f"{config_path} includes {len(locked)} limits files, one expected")
+    limits = read_config(locked[0])
+    draws = limits.get("power", {}).get("macro_mw", {})
+    share = limits.get("limits", {}).get("ir_drop_pct")
+    if not draws:
+        fail(f"{locked[0]} states no macro draw under [power.macro_mw]")
+    if share is None:
+        fail(f"{locked[0]} states no ir_drop_pct under [limits]")
+    return locked[0], {cell: number(mw, f"power.macro_mw.{cell} of {locked[0]}") for cell, mw in draws.items()}, \
+        number(share, f"ir_drop_pct of {locked[0]}")
+
+
 class Level:
     def __init__(self, config_path, signoff_dir):
         self.config_path = config_path
         self.config = read_config(config_path)
         self.name = self.config.get("name", os.path.splitext(os.path.basename(config_path))[0])
+        self.block = read_json(self.config.get("design", "")).get("top") if "design" in self.config else None
+        if not self.block:
+            fail(f"{config_path} names no design with a top")
+        self.limits_path, self.stated_mw, self.share_pct = read_limits(config_path)
         files = self.config.get("files", {})
         if "def" not in files:
             fail(f"{config_path} names no def under [files]")
@@ -250,9 +277,9 @@ def analyze(arguments, level, table, scale, supply, units, lefs, out):
             liberty.write(f"  {line}\n")
         liberty.write("}\n")
 
-    environment = dict(os.environ, IR_LEVEL=level.name, IR_OUT=os.path.abspath(out),
+    environment = dict(os.environ, IR_LEVEL=level.block, IR_OUT=os.path.abspath(out),
                        IR_LEFS=" ".join(lefs), IR_DEF=level.layout, IR_UNITS_LIB=units_lib,
-                       IR_RC=arguments.rc, IR_SETUP=os.path.join(arguments.flow, level.name, "setup.tcl"),
+                       IR_RC=arguments.rc, IR_SETUP=os.path.join(arguments.flow, level.block, "setup.tcl"),
                        IR_POWER=power_file, IR_SUPPLY_V=repr(supply), IR_NETS=" ".join(RAILS),
                        IR_SCALE=" ".join(arguments.scale_layer))
     for rail in RAILS:
@@ -345,13 +372,13 @@ def signoff_drops(level):
 
 
 def main():
+    global label
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="the top's sign-off configuration")
     parser.add_argument("--partition", required=True, help="the partition's sign-off configuration")
     parser.add_argument("--signoff-dir", required=True, help="where the whole sign-off runs keep their results")
     parser.add_argument("--power-report", nargs=2, action="append", default=[], metavar=("LEVEL", "TSV"),
                         help="read this instance power report for a level instead of its run's")
-    parser.add_argument("--macro-mw", nargs="+", required=True, metavar="CELL=MW", help="stated draw of each macro")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files of the kit")
     parser.add_argument("--liberty", required=True, help="a typical-corner cell Liberty file, for units and supply")
     parser.add_argument("--rc", required=True, help="the platform's wire and via resistances")
@@ -361,58 +388,71 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--scale", type=float, default=1.0)
     parser.add_argument("--limit-pct", type=float)
-    parser.add_argument("--share-pct", nargs=2, action="append", default=[], metavar=("LEVEL", "PCT"))
+    parser.add_argument("--grade", required=True, help="the speed grade of both configurations")
     parser.add_argument("--signoff-model", action="store_true",
                         help="take Liberty power plus power.macro_mw, and compare with the runs' own ir figures")
     parser.add_argument("--agree-pct", type=float, default=5.0)
     parser.add_argument("--scale-layer", nargs="+", default=[], metavar="LAYER=FACTOR",
                         help="scale these layers' resistance, to find where a drop lies")
     parser.add_argument("--estimate", nargs=2, metavar=("LEVEL", "DEF"),
-                        help="judge an earlier layout of a level at its last run's power under the sign-off model")
+                        help="judge an earlier layout of a level at its last run's power under the sign-off model,"
+                        " against its share of the drop unless --limit-pct is given")
     arguments = parser.parse_args()
+    label = f"ir stated {arguments.grade}"
 
     if arguments.scale_layer and not arguments.estimate:
         fail("layers are scaled only in an estimate")
     for path in arguments.lef + [arguments.rc, arguments.tcl]:
         need_file(path)
-    stated_mw = {}
-    for pair in arguments.macro_mw:
-        cell, _, mw = pair.partition("=")
-        stated_mw[cell] = number(mw, f"the stated draw of {cell}")
     units, supply = liberty_units(arguments.liberty)
     overrides = dict(arguments.power_report)
-    shares = {name: number(pct, f"the share of {name}") for name, pct in arguments.share_pct}
-    if not arguments.signoff_model and arguments.limit_pct is None:
+    if not arguments.signoff_model and not arguments.estimate and arguments.limit_pct is None:
         fail("no limit given")
 
     partition = Level(arguments.partition, arguments.signoff_dir)
     top = Level(arguments.top, arguments.signoff_dir)
     hardened = [macro for macro in top.macros if "report" in macro]
-    if [macro.get("name") for macro in hardened] != [partition.name]:
-        fail(f"{arguments.top} hardens {[macro.get('name') for macro in hardened]}, expected {partition.name} alone")
+    if [macro.get("name") for macro in hardened] != [partition.block]:
+        fail(f"{arguments.top} hardens {[macro.get('name') for macro in hardened]}, expected {partition.block} alone")
     if "lef" not in hardened[0]:
-        fail(f"{arguments.top} gives no LEF for {partition.name}")
+        fail(f"{arguments.top} gives no LEF for {partition.block}")
     if os.path.normpath(hardened[0]["report"]) != os.path.normpath(partition.report_path):
-        fail(f"{arguments.top} takes {partition.name} from {hardened[0]['report']}, not {partition.report_path}")
+        fail(f"{arguments.top} takes {partition.block} from {hardened[0]['report']}, not {partition.report_path}")
 
-    estimated = arguments.estimate[0] if arguments.estimate else None
+    # the stated draws of the grade, each macro from the limits of the level that holds it
+    stated_mw = dict(partition.stated_mw)
+    for cell, mw in top.stated_mw.items():
+        if stated_mw.get(cell, mw) != mw:
+            fail(f"{top.limits_path} and {partition.limits_path} state different draws for {cell}")
+        stated_mw[cell] = mw
+    undrawn = sorted({macro.get("name") for macro in partition.macros + top.macros} - {partition.block} - set(stated_mw))
+    if undrawn:
+        fail(f"no stated draw for {', '.join(undrawn)} in {top.limits_path} or {partition.limits_path}")
+    print("  stated draws: " + ", ".join(f"{cell} {mw:g} mW" for cell, mw in sorted(stated_mw.items()))
+          + f"; shares {top.block} {top.share_pct:g}%, {partition.block} {partition.share_pct:g}%"
+          + f" ({top.limits_path}, {partition.limits_path})")
+
+    # a level is named by its block or by its configuration
+    def find(name):
+        for level in (partition, top):
+            if name in (level.name, level.block):
+                return level
+        fail(f"no level is named {name}")
+
+    estimated = find(arguments.estimate[0]) if arguments.estimate else None
+    chosen = {find(name): path for name, path in overrides.items()}
     for level in (partition, top):
-        level.read_power(overrides.pop(level.name, None))
-        level.check_run(same_layout=level.name != estimated)
-    if overrides:
-        fail(f"no level is named {', '.join(overrides)}")
+        level.read_power(chosen.get(level))
+        level.check_run(same_layout=level is not estimated)
 
     if arguments.estimate:
-        name, layout = arguments.estimate
-        level = {partition.name: partition, top.name: top}.get(name)
-        if level is None:
-            fail(f"no level is named {name}")
-        if arguments.limit_pct is None:
-            fail("no limit given")
+        level = estimated
+        layout = arguments.estimate[1]
+        limit = level.share_pct if arguments.limit_pct is None else arguments.limit_pct
         partitions = {}
         if level is top:
             own = partition.report.get("figures", {}).get("power_mw")
-            partitions[partition.name] = number(top.figures.get(partition.name, own), "the partition's power") / 1000.0
+            partitions[partition.block] = number(top.figures.get(partition.block, own), "the partition's power") / 1000.0
         table = estimate_powers(level, need_file(layout), stated_mw, partitions)
         level.layout = layout
         level_lefs = arguments.lef + [need_file(macro["lef"]) for macro in level.macros if "lef" in macro]
@@ -421,14 +461,14 @@ def main():
         for rail in RAILS:
             drop = drops[rail]
             print(f"    {rail}: {drop['pct']:.3f}% ({drop['volts'] * 1e3:.2f} mV of {supply:g} V) at {drop['at']}, {total * 1e3:.2f} mW")
-            if drop["pct"] > arguments.limit_pct:
+            if drop["pct"] > limit:
                 problems.append(f"{rail} {drop['pct']:.3f}%")
         if arguments.scale_layer:
-            print(f"NOTE ir estimate: with {' '.join(arguments.scale_layer)}, so no verdict")
+            print(f"NOTE ir estimate {arguments.grade}: with {' '.join(arguments.scale_layer)}, so no verdict")
             return
         if problems:
-            fail(f"estimate of {layout} under the sign-off model over {arguments.limit_pct:g}%: {', '.join(problems)}")
-        print(f"PASS ir estimate: {layout} within {arguments.limit_pct:g}% on both rails under the sign-off model")
+            fail(f"estimate of {layout} under the sign-off model over {limit:g}%: {', '.join(problems)}")
+        print(f"PASS ir estimate {arguments.grade}: {layout} within {limit:g}% on both rails under the sign-off model")
         return
 
     # the partition, seen from the top: its cells' power from its own run and its macros
@@ -436,16 +476,16 @@ def main():
         own = partition.report.get("figures", {}).get("power_mw")
         if isinstance(own, dict):
             own = own.get("value")
-        if partition.name in top.figures:
-            own = top.figures[partition.name]
+        if partition.block in top.figures:
+            own = top.figures[partition.block]
         partition_w = number(own, f"power_mw of {partition.report_path}") / 1000.0
         tables = {partition.name: signoff_powers(partition, stated_mw, {})}
-        tables[top.name] = signoff_powers(top, stated_mw, {partition.name: partition_w})
+        tables[top.name] = signoff_powers(top, stated_mw, {partition.block: partition_w})
         scale = 1.0
     else:
         tables = {partition.name: stated_powers(partition, stated_mw, {})}
         partition_w = sum(watts for _, _, _, watts in tables[partition.name])
-        tables[top.name] = stated_powers(top, stated_mw, {partition.name: partition_w})
+        tables[top.name] = stated_powers(top, stated_mw, {partition.block: partition_w})
         scale = arguments.scale
 
     lefs = arguments.lef
@@ -479,19 +519,17 @@ def main():
                     problems.append(f"{level.name} {rail} {apart:.1f}% apart")
         if problems:
             fail(f"the drop with the sign-off model's power differs from the runs' own by more than {arguments.agree_pct:g}%: {', '.join(problems)}")
-        print(f"PASS ir stated calibration: both levels within {arguments.agree_pct:g}% of the runs' own drop")
+        print(f"PASS ir stated calibration {arguments.grade}: both levels within {arguments.agree_pct:g}% of the runs' own drop")
         return
 
     # the shares hold at the workload's full load, so the drop at the scaled load is held
     # to the share scaled alike
-    for name, share in shares.items():
-        if name not in results:
-            fail(f"no level is named {name}")
-        scaled_share = share * scale
+    for level in (top, partition):
+        scaled_share = level.share_pct * scale
         for rail in RAILS:
-            if results[name][rail]["pct"] > scaled_share:
-                problems.append(f"{name} {rail} {results[name][rail]['pct']:.3f}% over its share of {share:g}% "
-                                f"at full load ({scaled_share:g}% at {scale:g} times)")
+            if results[level.name][rail]["pct"] > scaled_share:
+                problems.append(f"{level.name} {rail} {results[level.name][rail]['pct']:.3f}% over its share of "
+                                f"{level.share_pct:g}% at full load ({scaled_share:g}% at {scale:g} times)")
     worst = 0.0
     for rail in RAILS:
         total = sum(results[name][rail]["pct"] for name in results)
@@ -501,7 +539,7 @@ def main():
             problems.append(f"summed drop over {arguments.limit_pct:g}% on {rail} ({total:.3f}%)")
     if problems:
         fail(f"at {scale:g} times full load with the stated macro draws: {'; '.join(problems)}")
-    print(f"PASS ir stated: worst rail {worst:.3f}% summed at {scale:g} times full load with the stated macro draws, "
+    print(f"PASS {label}: worst rail {worst:.3f}% summed at {scale:g} times full load with the stated macro draws, "
           f"limit {arguments.limit_pct:g}%")
 
 

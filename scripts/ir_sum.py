@@ -7,10 +7,11 @@ import re
 import sys
 
 RAILS = ("VDD", "VSS")
+label = "ir sum"
 
 
 def fail(message):
-    print(f"FAIL ir sum: {message}")
+    print(f"FAIL {label}: {message}")
     sys.exit(1)
 
 
@@ -67,12 +68,15 @@ def level_drops(path, layout):
 
 
 def main():
+    global label
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("REPORT", "LAYOUT"),
                         help="a level's sign-off report and the layout file it must have read")
     parser.add_argument("--scale", type=float, required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--grade", required=True)
     arguments = parser.parse_args()
+    label = f"ir sum {arguments.grade}"
 
     # static drop scales with current, and the levels' drops add on each rail
     levels = [level_drops(report, layout) for report, layout in arguments.level]
@@ -88,7 +92,7 @@ def main():
             problems.append(f"{rail} {total:.3f}%")
     if problems:
         fail(f"summed drop over {arguments.limit_pct:g}% at {arguments.scale:g} times full load: {', '.join(problems)}")
-    print(f"PASS ir sum: worst rail {worst:.3f}% at {arguments.scale:g} times full load, limit {arguments.limit_pct:g}%")
+    print(f"PASS {label}: worst rail {worst:.3f}% at {arguments.scale:g} times full load, limit {arguments.limit_pct:g}%")
 
 
 if __name__ == "__main__":

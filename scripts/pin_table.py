@@ -139,13 +139,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, help="the functional constraints of every speed grade")
     parser.add_argument("--doc", help="replace the table between the markers in this document")
     arguments = parser.parse_args()
 
     width, height, pins = read_lef(arguments.lef, arguments.macro)
-    rows = group_pins(width, height, pins, read_clocks(arguments.sdc))
-    text = table(rows, f"the hand-off abstract and functional constraints of {arguments.macro}")
+    # the grades differ in period and budgets, never in the clock that times a pin
+    clocks = read_clocks(arguments.sdc[0])
+    for path in arguments.sdc[1:]:
+        other = read_clocks(path)
+        for name in sorted(set(clocks) | set(other)):
+            if clocks.get(name) != other.get(name):
+                fail(f"{name} is timed against {sorted(clocks.get(name, ['nothing']))} in {arguments.sdc[0]}"
+                     f" and against {sorted(other.get(name, ['nothing']))} in {path}")
+    rows = group_pins(width, height, pins, clocks)
+    grades = " at every speed grade" if len(arguments.sdc) > 1 else ""
+    text = table(rows, f"the hand-off abstract and functional constraints of {arguments.macro}{grades}")
     if not arguments.doc:
         sys.stdout.write(text)
         return

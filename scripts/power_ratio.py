@@ -9,10 +9,11 @@ import sys
 
 HARNESS = "power_harness"
 DESIGN_SCOPE = [HARNESS, "bench", "dut"]
+label = "power"
 
 
 def fail(message):
-    print(f"FAIL power: {message}")
+    print(f"FAIL {label}: {message}")
     sys.exit(1)
 
 
@@ -50,7 +51,7 @@ def window_line(text, log_path):
 
 def simulate(arguments, test):
     out = arguments.out
-    plusargs = f"+test={test}"
+    plusargs = f"+test={test} +period_ns={arguments.period_ns}"
 
     # the RTL run gives the window and must pass
     log_path = os.path.join(out, f"{test}.rtl.log")
@@ -93,6 +94,7 @@ def simulate(arguments, test):
 
 
 def main():
+    global label
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL, models, bench and harness")
@@ -105,7 +107,15 @@ def main():
     parser.add_argument("--power", required=True, help="command of the power report, whose settings come from the environment")
     parser.add_argument("--full", default="workload")
     parser.add_argument("--limit", nargs=2, action="append", required=True, metavar=("TEST", "PCT"))
+    parser.add_argument("--grade", required=True)
+    parser.add_argument("--period-ns", required=True, help="clk period of the testbench, which the constraints must give too")
     arguments = parser.parse_args()
+    label = f"power {arguments.grade}"
+    try:
+        if float(arguments.period_ns) <= 0:
+            raise ValueError
+    except ValueError:
+        fail(f"cannot take {arguments.period_ns!r} as the clk period")
 
     os.makedirs(arguments.out, exist_ok=True)
     arguments.rtl_files = os.path.join(arguments.out, "rtl.f")
@@ -131,7 +141,8 @@ def main():
         if status != 0:
             fail(f"{test}: {text.strip().splitlines()[-1] if text.strip() else 'the activity was not mapped to pins'}")
 
-        environment = dict(os.environ, POWER_RUN=test, POWER_ACTIVITY=pins, POWER_SCOPE="/".join(DESIGN_SCOPE))
+        environment = dict(os.environ, POWER_RUN=test, POWER_GRADE=arguments.grade, POWER_ACTIVITY=pins,
+                           POWER_SCOPE="/".join(DESIGN_SCOPE), POWER_PERIOD_NS=arguments.period_ns)
         log_path = os.path.join(arguments.out, f"{test}.power.log")
         status, text = run(shlex.split(arguments.power), log_path, environment)
         verdict = re.findall(r"^FAIL .*$", text, re.MULTILINE)
@@ -155,7 +166,7 @@ def main():
             problems.append(f"{test} {share:.1f}% of {arguments.full}, limit {float(limit):g}%")
     if problems:
         fail("; ".join(problems))
-    print(f"PASS power: {arguments.full} {full:.3f} mW, {', '.join(shares)}")
+    print(f"PASS {label}: clk {arguments.period_ns} ns, {arguments.full} {full:.3f} mW, {', '.join(shares)}")
 
 
 if __name__ == "__main__":

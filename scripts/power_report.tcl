@@ -1,7 +1,7 @@
 set run $::env(POWER_RUN)
 set top $::env(FLAT_TOP)
 set block $::env(FLAT_BLOCK)
-set label "power $run"
+set label "power $::env(POWER_GRADE) $run"
 
 proc stop {message} {
   puts "FAIL $::label: $message"
@@ -9,6 +9,13 @@ proc stop {message} {
 }
 
 source [file join [file dirname [info script]] flat_design.tcl]
+
+# the testbench ran clk at the period that the constraints give, so that the activity
+# per cycle and the clock's own power belong to one grade
+set clk_period [get_property [get_clocks clk] period]
+if {abs($clk_period - 1000.0 * $::env(POWER_PERIOD_NS)) > 0.5} {
+  stop "the constraints give clk [format %g $clk_period] ps, the testbench ran it at $::env(POWER_PERIOD_NS) ns"
+}
 
 # activity of the run's window
 set activity $::env(POWER_ACTIVITY)

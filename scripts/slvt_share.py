@@ -12,8 +12,11 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 
+label = "slvt"
+
+
 def fail(message):
-    print(f"FAIL slvt: {message}")
+    print(f"FAIL {label}: {message}")
     sys.exit(1)
 
 
@@ -32,11 +35,14 @@ def count(module):
 
 
 def main():
+    global label
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", required=True, help="one final netlist a level")
     parser.add_argument("--top", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--grade", required=True, help="the speed grades that these netlists serve")
     arguments = parser.parse_args()
+    label = f"slvt {arguments.grade}"
 
     for path in arguments.netlist:
         if not os.path.isfile(path):
@@ -89,7 +95,7 @@ def main():
     if problems:
         fail(f"SLVT share over {arguments.limit_pct:g}%: {', '.join(problems)}")
     levels_text = ", ".join(f"{name} {value:.1f}%" for name, value in shares.items())
-    print(f"PASS slvt: overall {share:.1f}% of {total} cells ({levels_text}), limit {arguments.limit_pct:g}%")
+    print(f"PASS {label}: overall {share:.1f}% of {total} cells ({levels_text}), limit {arguments.limit_pct:g}%")
 
 
 if __name__ == "__main__":

@@ -5,10 +5,11 @@ import sys
 
 VIEWS = ("model", "flat")
 DELAYS = ("setup", "hold")
+label = "view timing"
 
 
 def fail(message):
-    print(f"FAIL view timing: {message}")
+    print(f"FAIL {label}: {message}")
     sys.exit(1)
 
 
@@ -55,15 +56,17 @@ def text(value):
     return "none" if value is None else f"{value:+.1f}"
 
 
-def compare(run, corner, mode, tolerance):
-    folder = os.path.join(run, f"{corner}.{mode}")
+def compare(run, case, tolerance):
+    name, _, grade = case.partition(":")
+    corner, mode = name.split(".")[:2]
+    folder = os.path.join(run, name)
     ports = {view: read_ports(os.path.join(folder, view, "ports.tsv")) for view in VIEWS}
     worst = {view: read_worst(os.path.join(folder, view, "summary.tsv")) for view in VIEWS}
     if set(ports["model"]) != set(ports["flat"]):
         missing = sorted(set(ports["model"]) ^ set(ports["flat"]))
-        fail(f"{corner} {mode}: the views have different ports, e.g. {missing[0]}")
+        fail(f"{grade} {corner} {mode}: the views have different ports, e.g. {missing[0]}")
 
-    result = {"corner": corner, "mode": mode, "worst": worst, "ports": {}, "spread": {}, "faults": []}
+    result = {"grade": grade, "corner": corner, "mode": mode, "worst": worst, "ports": {}, "spread": {}, "faults": []}
     for index, delay in enumerate(DELAYS, start=1):
         differences = []
         for direction in ("input", "output"):
@@ -92,7 +95,7 @@ def table(results):
         ".. list-table::",
         "   :header-rows: 1",
         "",
-        "   * - Corner, mode",
+        "   * - Grade, corner, mode",
         "     - Worst setup, view / flat",
         "     - Worst hold, view / flat",
         "     - Port, setup",
@@ -104,7 +107,7 @@ def table(results):
     for result in results:
         worst = result["worst"]
         row = [
-            f"{result['corner']} {result['mode']}",
+            f"{result['grade']} {result['corner']} {result['mode']}",
             f"{text(worst['model']['setup'])} / {text(worst['flat']['setup'])}",
             f"{text(worst['model']['hold'])} / {text(worst['flat']['hold'])}",
         ]
@@ -129,22 +132,27 @@ def table(results):
 
 
 def main():
+    global label
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
-    parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--case", nargs="+", required=True, metavar="CORNER.MODE[.GRADE]:LABEL",
+                        help="folders of the runs under --run, each with its grade's label")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     arguments = parser.parse_args()
 
-    results = [compare(arguments.run, corner, mode, arguments.tolerance_ps)
-               for corner in arguments.corners for mode in arguments.modes]
+    for case in arguments.case:
+        if ":" not in case or case.count(".") not in (1, 2):
+            fail(f"cannot read the run {case!r}")
+    grades = sorted({case.partition(":")[2] for case in arguments.case})
+    label = "view timing " + (" ".join(grade for grade in grades if "/" not in grade) or " ".join(grades))
+    results = [compare(arguments.run, case, arguments.tolerance_ps) for case in arguments.case]
     with open(os.path.join(arguments.run, "table.rst"), "w") as output:
         output.write(table(results))
 
     faults = 0
     for result in results:
         worst = result["worst"]
-        print(f"  {result['corner']} {result['mode']}: worst setup {text(worst['model']['setup'])} ps on the view,"
+        print(f"  {result['grade']} {result['corner']} {result['mode']}: worst setup {text(worst['model']['setup'])} ps on the view,"
               f" {text(worst['flat']['setup'])} ps flat; worst hold {text(worst['model']['hold'])}"
               f" and {text(worst['flat']['hold'])} ps")
         for (direction, delay), (pin, model, flat) in sorted(result["ports"].items()):
@@ -157,9 +165,8 @@ def main():
     if faults:
         fail(f"{faults} port slacks on the partition's view are optimistic by more than"
              f" {arguments.tolerance_ps:g} ps or have no counterpart flat")
-    print(f"PASS view timing: the partition's views are within {arguments.tolerance_ps:g} ps of flat timing or"
-          f" pessimistic at every port, in {len(results)} corner and mode pairs")
-
+    print(f"PASS {label}: the partition's views are within {arguments.tolerance_ps:g} ps of flat timing"
+          f" or pessimistic at every port, in {len(results)} runs of grade, corner and mode")
 
 if __name__ == "__main__":
     main()

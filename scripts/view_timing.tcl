@@ -4,7 +4,8 @@ set mode $::env(FLAT_MODE)
 set top $::env(FLAT_TOP)
 set block $::env(FLAT_BLOCK)
 set out $::env(VIEW_OUT)
-set label "view timing $view $corner $mode"
+set grade $::env(FLAT_GRADE)
+set label "view timing $view $grade $corner $mode"
 
 proc stop {message} {
   puts "FAIL $::label: $message"

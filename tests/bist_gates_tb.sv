@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 module bist_gates_tb;
 
-  localparam real CLK_PERIOD = 0.833;
   localparam real APB_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 4;
@@ -33,6 +32,9 @@ module bist_gates_tb;
 
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
+  real clk_period = 0.0;
+  string grade = "";
+  string label = "bist gates";
   logic rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
   wire [3:0] pg_ready;
@@ -63,8 +65,6 @@ module bist_gates_tb;
     .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
     .scan_en(1'b0), .scan_mode(1'b0), .scan_in('0), .scan_out(scan_out)
   );
-
-  always #(CLK_PERIOD / 2) clk = ~clk;
 
   initial begin
     #3.3;
@@ -296,7 +296,7 @@ module bist_gates_tb;
         repeat (CORE_RESET_CYCLES) @(posedge clk);
         while (apb_pready !== 1'b1)
           @(posedge clk);
-        #(CLK_PERIOD * 0.3);
+        #(clk_period * 0.3);
         rst_n = 1'b1;
       end
       begin
@@ -370,7 +370,7 @@ module bist_gates_tb;
           fail("BIST_BUSY fell before BIST_ACK rose");
         busy_fell = 1;
       end
-      if ((apb_end_edge - request_edge) * CLK_PERIOD > ACK_LIMIT_APB_CYCLES * APB_PERIOD) begin
+      if ((apb_end_edge - request_edge) * clk_period > ACK_LIMIT_APB_CYCLES * APB_PERIOD) begin
         fail($sformatf("no BIST_ACK within %0d apb cycles (STATUS %08h)", ACK_LIMIT_APB_CYCLES, status));
         break;
       end
@@ -458,7 +458,7 @@ module bist_gates_tb;
   // whole-run limit, so that a hang ends as a failure
   initial begin
     #(1000 * ACK_LIMIT_APB_CYCLES * APB_PERIOD);
-    $display("FAIL bist gates: time-out after %0.0f ns", $realtime);
+    $display("FAIL %s: time-out after %0.0f ns", label, $realtime);
     $error("time-out");
     $finish;
   end
@@ -469,12 +469,23 @@ module bist_gates_tb;
   int last_fault = MACROS - 1;
   string fault_kind = "stuck";
 
+  // clk runs at the period of the grade, which every run must name
   initial begin
+    if (!$value$plusargs("grade=%s", grade) || !$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $display("FAIL bist gates: no speed grade and clk period given (+grade=NAME +period_ns=NS)");
+      $error("no clk period");
+      $finish;
+    end
+    label = {"bist gates ", grade};
+    fork
+      forever #(clk_period / 2) clk = ~clk;
+    join_none
+
     void'($value$plusargs("first_fault=%d", first_fault));
     void'($value$plusargs("last_fault=%d", last_fault));
     void'($value$plusargs("fault_kind=%s", fault_kind));
     if (first_fault < 0 || last_fault >= MACROS) begin
-      $display("FAIL bist gates: faults %0d to %0d are not all among the 40 macros", first_fault, last_fault);
+      $display("FAIL %s: faults %0d to %0d are not all among the 40 macros", label, first_fault, last_fault);
       $error("bad fault range");
       $finish;
     end
@@ -492,13 +503,13 @@ module bist_gates_tb;
       bist_run_once("clean again", -1, "", 0, 0, 0, acked);
 
     if (errors != 0) begin
-      $display("FAIL bist gates: %0d checks failed, the first in %s", errors, first_error);
+      $display("FAIL %s: %0d checks failed, the first in %s", label, errors, first_error);
       $error("bist on the netlist failed");
     end else if (first_fault > last_fault)
-      $display("PASS bist gates: all 40 macros pass");
+      $display("PASS %s: all 40 macros pass at clk %0.3f ns", label, clk_period);
     else
-      $display("PASS bist gates: all 40 macros pass, and a %s fault in each of macros %0d to %0d fails that macro alone",
-               fault_kind, first_fault, last_fault);
+      $display("PASS %s: all 40 macros pass at clk %0.3f ns, and a %s fault in each of macros %0d to %0d fails that macro alone",
+               label, clk_period, fault_kind, first_fault, last_fault);
     $finish;
   end
 

@@ -1,0 +1,22 @@
+module etb (a, y);
+ input a;
+ output y;
+ wire [4:0] n;
+ wire [11:0] m;
+ etb_hist u_hist0 (.a(a), .y(n[0]));
+ etb_hist u_hist1 (.a(n[0]), .y(n[1]));
+ etb_hist u_hist2 (.a(n[1]), .y(n[2]));
+ etb_hist u_hist3 (.a(n[2]), .y(n[3]));
+ BUFx2_ASAP7_75t_R u_buffer0 (.A(n[3]), .Y(m[0]));
+ BUFx2_ASAP7_75t_R u_buffer1 (.A(m[0]), .Y(m[1]));
+ BUFx2_ASAP7_75t_R u_buffer2 (.A(m[1]), .Y(m[2]));
+ BUFx2_ASAP7_75t_R u_buffer3 (.A(m[2]), .Y(m[3]));
+ BUFx2_ASAP7_75t_R u_buffer4 (.A(m[3]), .Y(m[4]));
+ BUFx2_ASAP7_75t_R u_buffer5 (.A(m[4]), .Y(m[5]));
+ BUFx2_ASAP7_75t_L u_buffer6 (.A(m[5]), .Y(m[6]));
+ BUFx2_ASAP7_75t_L u_buffer7 (.A(m[6]), .Y(m[7]));
+ BUFx2_ASAP7_75t_L u_buffer8 (.A(m[7]), .Y(m[8]));
+ BUFx2_ASAP7_75t_L u_buffer9 (.A(m[8]), .Y(m[9]));
+ BUFx2_ASAP7_75t_L u_buffer10 (.A(m[9]), .Y(m[10]));
+ BUFx2_ASAP7_75t_L u_buffer11 (.A(m[10]), .Y(y));
+endmodule
