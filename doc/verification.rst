@@ -288,15 +288,42 @@ shift through every chain of both final netlists, a four-state run of the RTL an
 the top's netlist with no unknown control output after reset, flat timing across the
 hierarchy at every corner and mode, the partition's views against flat timing, BIST
 of all 40 macros on the final netlists with each macro in turn given a stuck cell
-(``make check-bist-gates``), the SLVT share, idle and one-partition power against full
-load, the summed IR drop of both levels, and the partition's utilization and channels. ``make own-check-cases`` shows each of them failing on a bad input from
-tests/cases. The drop check takes every macro at the draw that the requirements state,
-where the sign-off command's own drop check adds that draw to the macros' Liberty power;
-both pass (runs etb-signoff-7 and own-checks-2). Flat timing counts the port budgets from
-the register that the top's run on the partition's views takes, as sign-off does, and
+(``make check-bist-gates``), the SLVT share of each level and of the whole, idle and
+one-partition power against full load, the summed IR drop of both levels, and the
+partition's utilization and channels. Every check runs even when an earlier one fails,
+and the target fails at the end if any did.
+
+The checks that depend on the clock run at both speed grades (Colborne-ETB
+specification, section Speed grades) on the one layout: flat timing and the view
+comparison in the functional mode with each grade's constraints, power with the
+testbench's clk at the grade's period, the drop with each grade's stated macro draws and
+drop shares, and BIST on the final netlists. The shift mode, scan, the four-state runs,
+the SLVT share and the partition's fit do not depend on the grade and run once. Each
+result line names its grade (1200, 1300, or 1200/1300 for a check made once).
+
+``make own-check-cases`` shows each check failing on a bad input from tests/cases,
+among them a partition over the SLVT share while the whole block is under it, a
+testbench run at 0.833 ns against the 1.3 GHz constraints, and a 1.3 GHz design
+description that no longer matches the release's. The drop check takes every macro at
+the draw that the requirements state, where the sign-off command's own drop check adds
+that draw to the macros' Liberty power. Flat timing counts the port budgets from the
+register that the top's run on the partition's views takes, as sign-off does, and
 ``make check-view-timing`` compares that run with flat timing at every partition port.
 The constraints set no slew limit on clock paths, so no measurement of the tree's slew at
 every pin is needed beyond the sign-off command's clock-pin slew check.
+
+``make sim-reset-length`` pulses rst_n low for the specification's minimum of 16 clk
+edges, 200 times, with the leaf's fall stepped across the apb_clk period in 50 ps steps,
+at 0.833 ns and at 0.769 ns. Every pulse must set the STATUS.CORE_RESET synchronizer for
+at least one apb_clk edge, and a read in that cycle must return CORE_RESET. The leaf must
+be low for exactly 16 periods, and pg_ready must fall at edge 5 and rise at edge 70 after
+release. All 200 pulses were captured at both periods, with a worst capture margin of
+1.68 ns at 0.833 ns and 1.17 ns at 0.769 ns. ``make sim-reset-length-case`` shows 12 edges
+at 0.769 ns missed at 15 of 200 phases. The simulation has no capture window, so the
+150 ps window allowed for setup and hold is checked by arithmetic only, and the test reads
+the synchronizer by a hierarchical reference, so it runs on the RTL alone. It does not
+show that software polling STATUS, which loads it every second apb_clk cycle, catches a
+16-edge reset. Both targets are in make ci.
 
 Not checked
 ===========
@@ -310,3 +337,8 @@ BIST is not run with coupling faults between two cells of one word or with more 
 fault in a macro, which Colborne-ETB specification (section Memory test) does not claim.
 The macro checks sample enables once a cycle, at the falling clock edge, so a glitch
 within a cycle is not seen.
+
+At 0.769 ns the reset_core run's reset meant for partition 1's page falls after 8,000
+cycles in which that partition took no beat (the testbench prints a note), so at the
+1.3 GHz grade only three of the four partitions see a core reset in the middle of a page.
+At 0.833 ns all four do. The testbench is locked for the grade and keeps this gap.
