@@ -59,3 +59,39 @@ sim-cases:
 	$(call sim_case,bench_busy_with_ack,$(TOP_BENCH_SOURCES),--top etb_tb +test=bist,apb read of 008)
 	$(call sim_case,bench_lanes4_second_half_bytes,$(HIST_BENCH_SOURCES),--top etb_hist_tb -G LANES=4,count)
 	$(call sim_case,bench_page_number_saturates,$(TOP_BENCH_SOURCES),--top etb_tb +test=page_wrap,page 0 expected)
+
+# the minimum core reset, pulsed at stepped phases against apb_clk at both grades' clk periods
+RESET_LENGTH_SOURCES = models/ICGx1_ASAP7_75t_R.sv $(wildcard models/fake*.sv) $(sort $(wildcard $(RTL_DIR)/etb*.sv)) \
+  tests/reset_length_tb.sv
+RESET_LENGTH_RUN = $(SIM_RUN) --build-threads $(SIM_THREADS) -f $(SIM_OUT)/reset_length/files.f --top reset_length_tb
+
+.PHONY: sim-reset-length sim-reset-length-case
+
+# $(1) run name, $(2) plusargs. A run passes with exit 0 and a PASS line as its verdict.
+define reset_length_run
+	@mkdir -p $(SIM_OUT)/reset_length/$(1)
+	@printf '%s\n' $(RESET_LENGTH_SOURCES) > $(SIM_OUT)/reset_length/files.f
+	@$(RESET_LENGTH_RUN) $(2) > $(SIM_OUT)/reset_length/$(1)/sim.log 2>&1; status=$$?; \
+	  grep -E "^FIGURE|^ERROR" $(SIM_OUT)/reset_length/$(1)/sim.log | head -40; \
+	  verdict=$$(grep -E "^(PASS|FAIL) reset_length" $(SIM_OUT)/reset_length/$(1)/sim.log | tail -n 1); \
+	  echo "$(1): $${verdict:-no verdict} (exit $$status, log $(SIM_OUT)/reset_length/$(1)/sim.log)"; \
+	  [ $$status -eq 0 ] && [ "$${verdict%% *}" = PASS ]
+endef
+
+sim-reset-length:
+	$(call reset_length_run,period_0833,+period_ns=0.833)
+	$(call reset_length_run,period_0769,+period_ns=0.769)
+
+# 12 edges at 0.769 ns last 9.2 ns, under one APB period, so some phases must go unseen
+sim-reset-length-case:
+	@mkdir -p $(SIM_OUT)/reset_length/short_0769
+	@printf '%s\n' $(RESET_LENGTH_SOURCES) > $(SIM_OUT)/reset_length/files.f
+	@$(RESET_LENGTH_RUN) +period_ns=0.769 +reset_edges=12 > $(SIM_OUT)/reset_length/short_0769/sim.log 2>&1; \
+	  if grep -q "^PASS reset_length" $(SIM_OUT)/reset_length/short_0769/sim.log; then \
+	    echo "FAIL case reset_length_short: a core reset of 12 edges at 0.769 ns passed"; exit 1; \
+	  elif grep -q "^ERROR.*reset_length.*not captured" $(SIM_OUT)/reset_length/short_0769/sim.log; then \
+	    echo "PASS case reset_length_short: $$(grep -m1 '^ERROR.*not captured' $(SIM_OUT)/reset_length/short_0769/sim.log | cut -c1-220)"; \
+	    grep -E "^FIGURE|^FAIL reset_length" $(SIM_OUT)/reset_length/short_0769/sim.log; \
+	  else \
+	    echo "FAIL case reset_length_short: no pulse went uncaptured (see $(SIM_OUT)/reset_length/short_0769/sim.log)"; exit 1; \
+	  fi
