@@ -20,7 +20,8 @@ def fail(message):
 def buffer_kind(cell):
     if cell.startswith(("BUF", "HB")):
         return 0
-    if cell.startswith("INV"):
+    # repair also drives nets with the kit's clock inverters, in pairs
+    if cell.startswith(("INV", "CKINV")):
         return 1
     return None
 
