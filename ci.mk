@@ -1,17 +1,18 @@
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 CI_FUNCTION := lock,design,bench,coverage,mutants
+comma := ,
 
 # the sign-off configurations read their files from build/, so these runs need BUILD=build
 CI_SIGNOFF := build/signoff/ci
-CI_GOALS := ci ci-function ci-early function-etb_hist function-etb early-etb_hist early-etb
+CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 early-etb_hist early-etb
 ifneq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error the sign-off configurations read build/, so run $(filter $(CI_GOALS),$(MAKECMDGOALS)) with BUILD=build)
 endif
 endif
 
-.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb early-etb_hist early-etb ci-top-synth
+.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb function-etb_1300 early-etb_hist early-etb ci-top-synth
 
 # $(1) configuration, $(2) output folder, $(3) what to judge. A run passes with exit 0
 # and a last line of SIGNOFF PASS, PARTIAL or OPEN.
@@ -34,7 +35,11 @@ function-etb_hist:
 function-etb:
 	$(call signoff_ci,signoff/etb.toml,$(CI_SIGNOFF)/etb.function,--only $(CI_FUNCTION))
 
-ci-function: function-etb_hist function-etb
+# the testbench at the 1.3 GHz grade's period, its reset tests among them
+function-etb_1300:
+	$(call signoff_ci,signoff/etb_1300.toml,$(CI_SIGNOFF)/etb_1300.function,--only lock$(comma)design$(comma)bench)
+
+ci-function: function-etb_hist function-etb function-etb_1300
 
 # the placed partition against its RTL
 ci-equiv: equiv-etb_hist equiv-case-etb_hist
@@ -66,7 +71,7 @@ ci-grade-designs-case:
 	@! cmp -s designs/etb_1300.json $(CASES_OUT)/etb_1300.json || { echo "FAIL case grade_design: tests/cases/grade_design_stale.sed changed nothing"; exit 1; }
 	@$(call expect_fail,$(PYTHON) scripts/grade_design.py designs/etb.json $(CASES_OUT)/etb_1300.json --check,grade_design,differs from designs/etb.json)
 
-ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 ci-grade-designs ci-grade-designs-case
+ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case
 
 # writes the 1.3 GHz design descriptions anew from the release's
 .PHONY: grade-designs
