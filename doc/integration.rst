@@ -697,7 +697,7 @@ Row bus
 =======
 
 The row bus passes from the west edge to the east edge through two 513-bit register stages
-(1,026 flops) near a third and two thirds of the block's width. row_out_valid and
+(1,026 flops) near the west and east ends of the south band. row_out_valid and
 row_out_data follow row_in_valid and row_in_data exactly two clk edges later. The bus has
 no ready and no reset, so it keeps passing rows while either reset is asserted. After
 power-up and after scan shift the chip drives row_in_valid low for two clk edges before it

@@ -800,8 +800,8 @@ The die is a 2:1 rectangle (W = 2H). The four partitions stand in a row along th
 in index order from west to east, each below its own ingest ports. A 6 um strip along the
 north edge holds the top's ingest port buffers. A band along the south edge holds the top.
 There the staging macros stand below their partitions, the list and table macros towards
-the middle, the row-bus stages near x = W/3 and 2W/3, and the table link, APB, clock, reset
-and scan pins on the south edge. The row-bus pins sit on the west and east edges at the
+the middle, the row-bus stages in the wide free columns near each end (about x = 0.1 W and
+0.9 W), and the table link, APB, clock, reset and scan pins on the south edge. The row-bus pins sit on the west and east edges at the
 band's height. Each count link runs straight south from its partition into its staging
 unit, so no link crosses another partition.
 

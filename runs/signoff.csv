@@ -9,19 +9,42 @@ etb,bench_power_window_end_ns,20396.4
 etb,bench_power_window_start_ns,405.254
 etb,bench_table_interval_cycles,7383
 etb,bench_table_out_cycles,285
-etb,cell_area_um2,4042.33
+etb,cell_area_um2,4003.6
 etb,core_area_um2,43464.7
 etb,die_area_um2,44425.8
 etb,excepted_endpoints,144
 etb,exceptions,12
-etb,hold_slack_ns,0.007543
+etb,hold_slack_ns,0.010228
 etb,max_delays_ns,10.833
 etb,period_ns,0.833
-etb,power_mw,247.457
-etb,setup_slack_ns,0.013965
-etb,synth_cells,19130
+etb,power_mw,248.393
+etb,setup_slack_ns,0.044858
+etb,synth_cells,19281
 etb,timed_endpoints,21064
-etb,wire_length_um,497089
+etb,wire_length_um,460891
+etb_1300,bench_build_canon_cycles,259
+etb_1300,bench_build_cycles,7379
+etb_1300,bench_build_package_merge_cycles,5004
+etb_1300,bench_build_sort_cycles,1830
+etb_1300,bench_build_tans_cycles,286
+etb_1300,bench_page_gap_cycles,263
+etb_1300,bench_power_window_end_ns,18834.7
+etb_1300,bench_power_window_start_ns,379.501
+etb_1300,bench_table_interval_cycles,7383
+etb_1300,bench_table_out_cycles,285
+etb_1300,cell_area_um2,4003.6
+etb_1300,core_area_um2,43464.7
+etb_1300,die_area_um2,44425.8
+etb_1300,excepted_endpoints,144
+etb_1300,exceptions,12
+etb_1300,hold_slack_ns,0.010228
+etb_1300,max_delays_ns,10.769
+etb_1300,period_ns,0.769
+etb_1300,power_mw,268.817
+etb_1300,setup_slack_ns,0.012858
+etb_1300,synth_cells,19281
+etb_1300,timed_endpoints,21064
+etb_1300,wire_length_um,460891
 etb_hist,bench_build_canon_cycles,259
 etb_hist,bench_build_cycles,7379
 etb_hist,bench_build_package_merge_cycles,5004
@@ -32,15 +55,37 @@ etb_hist,bench_power_window_end_ns,20396.4
 etb_hist,bench_power_window_start_ns,405.254
 etb_hist,bench_table_interval_cycles,7383
 etb_hist,bench_table_out_cycles,285
-etb_hist,cell_area_um2,1080.6
+etb_hist,cell_area_um2,1071.75
 etb_hist,core_area_um2,5567.93
 etb_hist,die_area_um2,5897.32
 etb_hist,excepted_endpoints,0
 etb_hist,exceptions,4
-etb_hist,hold_slack_ns,0.01375
+etb_hist,hold_slack_ns,0.011375
 etb_hist,period_ns,0.833
-etb_hist,power_mw,46.6134
-etb_hist,setup_slack_ns,0.030203
-etb_hist,synth_cells,7842
+etb_hist,power_mw,46.642
+etb_hist,setup_slack_ns,0.058421
+etb_hist,synth_cells,7712
 etb_hist,timed_endpoints,5916
-etb_hist,wire_length_um,49445.8
+etb_hist,wire_length_um,49071.9
+etb_hist_1300,bench_build_canon_cycles,259
+etb_hist_1300,bench_build_cycles,7379
+etb_hist_1300,bench_build_package_merge_cycles,5004
+etb_hist_1300,bench_build_sort_cycles,1830
+etb_hist_1300,bench_build_tans_cycles,286
+etb_hist_1300,bench_page_gap_cycles,263
+etb_hist_1300,bench_power_window_end_ns,18834.7
+etb_hist_1300,bench_power_window_start_ns,379.501
+etb_hist_1300,bench_table_interval_cycles,7383
+etb_hist_1300,bench_table_out_cycles,285
+etb_hist_1300,cell_area_um2,1071.75
+etb_hist_1300,core_area_um2,5567.93
+etb_hist_1300,die_area_um2,5897.32
+etb_hist_1300,excepted_endpoints,0
+etb_hist_1300,exceptions,4
+etb_hist_1300,hold_slack_ns,0.011375
+etb_hist_1300,period_ns,0.769
+etb_hist_1300,power_mw,50.4797
+etb_hist_1300,setup_slack_ns,0.026421
+etb_hist_1300,synth_cells,7712
+etb_hist_1300,timed_endpoints,5916
+etb_hist_1300,wire_length_um,49071.9
