@@ -216,7 +216,7 @@ own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-case
 	@sed -f tests/cases/flat_timing_short_period.sed constraints/etb.func.sdc > $(CASES_OUT)/short_period.sdc
 	@! cmp -s constraints/etb.func.sdc $(CASES_OUT)/short_period.sdc || { echo "FAIL case flat_timing: tests/cases/flat_timing_short_period.sed changed nothing"; exit 1; }
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-timing FLAT_SDC_FUNC=$(CASES_OUT)/short_period.sdc \
-	  FLAT_MODES=func FLAT_CORNERS=FF CHECK_GRADES=1300 CHECKS_OUT=$(CASES_OUT),flat_timing,flat timing 1300 FF func: clk 600 ps, setup WNS -)
+	  FLAT_MODES=func FLAT_CORNERS=FF CHECK_GRADES=1300 CHECKS_OUT=$(CASES_OUT),flat_timing,flat timing 1300 FF func: clk 500 ps, setup WNS -)
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power CHECK_GRADES=1300 POWER_OUT=$(CASES_OUT)/power \
 	  POWER_FULL=idle POWER_LIMITS="--limit workload $(IDLE_LIMIT_PCT)",power,power 1300: workload [0-9.]*% of idle)
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power CHECK_GRADES=1300 POWER_OUT=$(CASES_OUT)/power_period \

@@ -1,1 +1,1 @@
-s/^create_clock -name clk -period \$clk_period /create_clock -name clk -period 600 /
+s/^create_clock -name clk -period \$clk_period /create_clock -name clk -period 500 /
