@@ -210,9 +210,7 @@ The 1.3 GHz speed grade (Colborne-ETB specification, section Speed grades) was r
 the same way, against the locked limits of both grades, the release 1.0 runs and the sign-off
 command's rules, for what breaks when one layout is signed off at two clocks. Rows G1 to G4
 name the check of the 1.3 GHz sign-off configurations (etb_1300, etb_hist_1300) that shows
-each one. The bench check below is the sign-off command's lock, design and bench checks of
-both configurations on the RTL frozen at commit d65bff0, and a check marked not yet run has
-not been run on any layout.
+each one, and the run in which it passed.
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +231,11 @@ not been run on any layout.
      - serious
      - Each grade has its own design descriptions, and those of the 1.3 GHz grade state clk
        at 0.769 ns. The testbench takes the period from its plusarg.
-     - bench check of etb_1300 and etb_hist_1300: every run reports a clk period of
-       0.769 ns, and all twelve pass. The power check of both configurations at 0.769 ns
-       and the partition's 1.3 GHz power in the top's drop check are not yet run.
-     - bench passed, power and drop not yet run
+     - bench and power checks of etb_1300 and etb_hist_1300: every run reports a clk
+       period of 0.769 ns, all twelve pass, and the power check's period item passes at
+       0.769 ns. The top's drop takes the partition's 1.3 GHz power of 50.48 mW (runs
+       etb_hist_1300-signoff-1 and etb_1300-signoff-1)
+     - passed
    * - G2
      - A layout built at 0.769 ns keeps about 64 ps inside each level at 1.2 GHz, but only
        32 to 38 ps on paths through the partition's ports, whose budgets scale. These paths
@@ -248,9 +247,10 @@ not been run on any layout.
      - The partition's budgets are derived again at 0.769 ns in the same way, 468 ps for
        page ingest and 369 ps for the count link, the BIST lines and rst_n, and the boundary
        paths are named among the paths that limit the grade.
-     - slack check of etb_1300 through the partition's timing views, and the project's flat
-       timing check at 0.769 ns at every partition port
-     - not yet run
+     - slack check of etb_1300 through the partition's timing views (+12.9 ps, run
+       etb_1300-signoff-1), and the project's flat timing check at 0.769 ns at every
+       partition port (page ingest +11.2 ps, bist_done +13.0 ps, run own-checks-4)
+     - passed
    * - G3
      - The port-skew limit at 0.769 ns is 38.45 ps. The released 32.9 ps (run
        etb-signoff-7) leaves 5.5 ps, and the row-bus stage flops carry both the port skew
@@ -259,8 +259,10 @@ not been run on any layout.
      - serious
      - The limit is stated at 5% of the period, port registers take no useful skew, and
        the row-bus leaves are built for slew with the skew in view.
-     - port_skew and slew items of the clocks check of etb_1300 and etb on the one layout
-     - not yet run
+     - port_skew and slew items of the clocks check of etb_1300 and etb on the one layout:
+       28.2 ps of port skew against 38.45 ps and 41.65 ps, 28.8 ps of slew against 60 ps
+       (runs etb_1300-signoff-1 and etb-signoff-9)
+     - passed
    * - G4
      - The minimum core reset, counted in clk edges, must still exceed one APB period so
        that STATUS.CORE_RESET sees it. 16 edges are 12.3 ns at 0.769 ns, but the remark
@@ -274,9 +276,10 @@ not been run on any layout.
        every core reset at 16 edges
      - passed, with the gaps below
 
-Two gaps remain in G4. The testbench judges STATUS.CORE_RESET only in core resets longer
-than six APB periods, so that a 16-edge reset sets CORE_RESET rests on the derivation and is
-not shown by a run at either grade. In +test=reset_core at 0.769 ns one of the four resets
+Two gaps remained in G4. The testbench judges STATUS.CORE_RESET only in core resets longer
+than six APB periods. make sim-reset-length now pulses rst_n for exactly 16 edges at 200
+phases against apb_clk at both periods, and every pulse reaches the CORE_RESET
+synchronizer; that software polling STATUS catches such a pulse is still not shown. In +test=reset_core at 0.769 ns one of the four resets
 that should fall while a partition takes beats fell after 8,000 cycles in which partition 1
 took none (the testbench's note), so that case is not covered at 1.3 GHz. At 0.833 ns all
 four fall inside a page.

@@ -249,16 +249,20 @@ The port budgets keep their share of the period, rounded to the picosecond (sect
 budgets). The partition's page ingest budget adds the same 85 ps at both grades, because the
 north strip's buffer and its wire are a delay of the layout and do not scale. The port-skew
 limit is 5% of the period, so it shrinks too, and port registers take no useful skew at
-either grade. The row-bus stage flops carry both this limit and the tightest clock-pin slew
-(57.9 ps against 60 ps at TT and 32.9 ps of port skew in run etb-signoff-7), so their
-leaves are built for slew with the skew in view. One more buffer level there would fail the
-1.3 GHz skew limit while the 1.2 GHz one still passes.
+either grade. In release 1.0 the row-bus stage flops carried both the port skew and the
+tightest clock-pin slew (57.9 ps against 60 ps at TT and 32.9 ps of port skew in run
+etb-signoff-7). With the stages near the band's ends their leaves are short: the layout of
+both grades reads 28.8 ps of slew and 28.2 ps of port skew (runs etb-signoff-9 and
+etb_1300-signoff-1), and the layout's clock balancing holds every port register within
+30 ps of the mean on extracted wires.
 
 The drop shares still add to 2.4% at full load, which is 3% at 1.25 times full load.
 Dynamic power rises with the clock, by 8% from 1.2 to 1.3 GHz, and the drop with it. The
 partition read 0.23% at 1.2 GHz (run etb_hist-signoff-6), about 0.25% scaled, so 0.1% of
-its share moves to the top, whose 1.86% (run etb-signoff-7) scales to about 2.02%. Both
-scaled figures are estimates. The stated macro draws scale with the clock (1.5 mW x 13/12
+its share moves to the top, whose 1.86% (run etb-signoff-7) scales to about 2.02%. On the
+layout of both grades the top reads 1.95% (VDD) at 1.3 GHz and 1.80% at 1.2 GHz, and the
+partition 0.25% (VSS) and 0.23% (runs etb_1300-signoff-1, etb-signoff-9,
+etb_hist_1300-signoff-1 and etb_hist-signoff-9). The stated macro draws scale with the clock (1.5 mW x 13/12
 is 1.625 mW), and the top's drop takes each partition at the power of the partition's own
 sign-off run at the same grade.
 
@@ -267,39 +271,38 @@ Timing at 1.3 GHz
 
 At 0.769 ns every path inside a level has 64 ps less than at 0.833 ns. A path from a port
 loses less, because its budget shrinks with the period, and a path that crosses a partition
-boundary inside the block loses the whole 64 ps. The paths below are the ones expected to
-limit the grade. Their slacks come from the release 1.0 layout at 0.833 ns, and the figures
-at 0.769 ns are scaled from them and are estimates.
+boundary inside the block loses the whole 64 ps. The release 1.0 layout, read at 0.769 ns,
+missed on the paths below. The layout of both grades is implemented at 0.769 ns with SLVT
+cells beside LVT and RVT, and meets them without an RTL change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 16 20
+   :widths: 46 18 18 18
 
-   * - Path, SS, func
-     - Setup slack at 0.833 ns
+   * - Path, SS, func, at 0.769 ns
+     - Release 1.0 layout
+     - Layout of both grades
      - Run
-     - At 0.769 ns, scaled
    * - package-merge state to a staging macro's chip enable, top
-     - +14.0 ps
-     - etb-signoff-7
-     - about -50 ps
+     - -50.0 ps
+     - +104.1 ps
+     - etb_1300-signoff-1
    * - lane read data to the reduction tree, partition
-     - +30.2 ps
-     - etb_hist-signoff-6
-     - about -34 ps
-   * - u_hist0 pg_valid to its beat register, through the top's ingest port
-     - +25.2 ps
-     - views-1
-     - about -7 ps
-   * - u_hist3 bist_done to the top's BIST unit
-     - +53.2 ps
-     - views-1
-     - about -11 ps
-
-The lane's forwarded increment behind the macro read (section Lane) is the other known
-limiter. LVT and SLVT cells are the first means to close these paths, within the SLVT share
-and the idle target, then placement and the clock tree, and RTL changes last, each with its
-reason from a timing report.
+     - -33.8 ps
+     - +40.3 ps
+     - etb_hist_1300-signoff-1
+   * - lane read data to the forwarded increment, partition
+     - not read
+     - +55.5 ps
+     - etb_hist_1300-signoff-1
+   * - pg_valid to a partition's beat register, flat
+     - about -7 ps (scaled)
+     - +11.2 ps
+     - own-checks-4
+   * - a partition's bist_done to the top's BIST unit, flat
+     - -31.8 ps
+     - +13.0 ps
+     - own-checks-4
 
 Bench figures at each grade
 ---------------------------
@@ -341,8 +344,8 @@ periods.
      - 2,790 ns
      - 2,570 ns
 
-Of the 1.3 GHz sign-off only these checks have been run. Every other check of etb_1300 and
-etb_hist_1300 (power, drop, timing, the clock tree, the layout and the rest) is not yet run.
+The whole sign-off runs of both grades (runs etb_hist-signoff-9, etb_hist_1300-signoff-1,
+etb-signoff-9 and etb_1300-signoff-1) gave the same figures.
 
 
 Resets

@@ -85,5 +85,5 @@ this router. The stage move alone was not routed in detail, so its share of the 
 not separated from the density's.
 
 With the stages near the band's ends the row bus's clock leaves are short: the highest
-clock-pin slew at TT fell from 57.9 ps (release 1.0, run etb-signoff-7) to 28.8 ps, on
+clock-pin slew at TT fell from 57.9 ps (release 1.0, run etb-signoff-7) to 28.8 ps (runs etb-signoff-9 and etb_1300-signoff-1), on
 u_rowbus.stage_data[358].

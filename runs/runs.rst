@@ -244,6 +244,60 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,042 um2
+   * - etb-route-3
+     - etb
+     - detailed route at 0.769 ns, 1,893 violations left
+     - -35.0 ps
+     - not kept
+     - -
+     - 13,622
+     - 1,893
+     - -
+   * - etb_hist-signoff-8
+     - etb_hist
+     - sign-off at 1.2 GHz, FAIL (record only)
+     - +58.4 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 1,072 um2
+   * - etb_hist_1300-signoff-1
+     - etb_hist
+     - sign-off at 1.3 GHz with --record, PASS
+     - +26.4 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 1,072 um2
+   * - etb_hist-signoff-9
+     - etb_hist
+     - sign-off at 1.2 GHz with --record, PASS
+     - +58.4 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 1,072 um2
+   * - etb_1300-signoff-1
+     - etb
+     - sign-off at 1.3 GHz with --record, PASS
+     - +12.9 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 4,004 um2
+   * - etb-signoff-9
+     - etb
+     - sign-off at 1.2 GHz with --record, PASS
+     - +44.9 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 4,004 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -251,3 +305,8 @@ from a separate checkout of their commit with build/ shared.
 Runs etb_hist-signoff-7 and etb-signoff-8 and the project checks of run own-checks-3 (all
 pass, now with BIST of all 40 macros on the final netlists, each macro in turn faulty)
 ran after release 1.0 on the same layouts (record runs/etb-signoff-8.rst).
+Run etb-route-3 is the top's first layout at 0.769 ns, whose detailed route did not close,
+and its placement trials (record runs/etb-route-3.rst); the kept setting routed clean.
+Runs etb_hist-signoff-8 and -9, etb_hist_1300-signoff-1, etb-signoff-9 and
+etb_1300-signoff-1 sign off the one layout of release 1.1 at both grades (record
+runs/grade-signoff-1.rst).
