@@ -10,12 +10,12 @@ table-building top in a band along its south edge. It comes in two speed grades 
 layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200 channels (Colborne-ETB
 specification, section Speed grades).
 
-Both levels are signed off at 1.2 GHz: the sign-off command passes the partition (run
-etb_hist-signoff-6) and the top (run etb-signoff-7) on every check. The 1.3 GHz grade is not
-signed off. Of its sign-off only the lock, design and bench checks have been run, and they
-pass. The figures below are those of the 1.2 GHz sign-off unless a grade is named. Timing
-figures that pass through an SRAM macro rest on the kit's typical-only macro views and are
-estimates, and so is every figure taken on a partition's timing view.
+Release 1.1 is implemented at clk 0.769 ns and signed off at both grades on that one
+layout. The sign-off command passes the partition (runs etb_hist-signoff-9 at 1.2 GHz and
+etb_hist_1300-signoff-1 at 1.3 GHz) and the top (runs etb-signoff-9 and etb_1300-signoff-1)
+on every check. A figure given once holds at both grades. Timing figures that pass through an
+SRAM macro rest on the kit's typical-only macro views and are estimates, and so is every
+figure taken on a partition's timing view.
 
 
 Outline and abstract
@@ -38,7 +38,7 @@ gives the clock of the pin's input or output delay in the functional mode.
 
 .. pin table begin
 
-The table is generated from the hand-off abstract and functional constraints of etb by
+The table is generated from the hand-off abstract and functional constraints of etb at every speed grade by
 scripts/pin_table.py (make pin-table), and is regenerated rather than edited.
 
 .. list-table::
@@ -55,115 +55,115 @@ scripts/pin_table.py (make pin-table), and is regenerated rather than edited.
      - north
      - input
      - M5
-     - x 17.052 to 58.428
+     - x 16.860 to 58.524
      - clk
    * - pg0_last
      - north
      - input
      - M5
-     - x 25.212
+     - x 41.532
      - clk
    * - pg0_valid
      - north
      - input
      - M5
-     - x 25.884
+     - x 42.108
      - clk
    * - pg0_ready
      - north
      - output
      - M5
-     - x 26.076
+     - x 42.492
      - clk
    * - pg1_data[63:0]
      - north
      - input
      - M5
-     - x 91.356 to 132.732
+     - x 91.164 to 132.828
      - clk
    * - pg1_last
      - north
      - input
      - M5
-     - x 99.516
+     - x 115.836
      - clk
    * - pg1_valid
      - north
      - input
      - M5
-     - x 100.188
+     - x 116.412
      - clk
    * - pg1_ready
      - north
      - output
      - M5
-     - x 100.380
+     - x 116.796
      - clk
    * - pg2_data[63:0]
      - north
      - input
      - M5
-     - x 165.660 to 207.036
+     - x 165.468 to 207.132
      - clk
    * - pg2_last
      - north
      - input
      - M5
-     - x 173.820
+     - x 190.140
      - clk
    * - pg2_valid
      - north
      - input
      - M5
-     - x 174.492
+     - x 190.716
      - clk
    * - pg2_ready
      - north
      - output
      - M5
-     - x 174.684
+     - x 191.100
      - clk
    * - pg3_data[63:0]
      - north
      - input
      - M5
-     - x 239.964 to 281.340
+     - x 239.772 to 281.436
      - clk
    * - pg3_last
      - north
      - input
      - M5
-     - x 248.124
+     - x 264.444
      - clk
    * - pg3_valid
      - north
      - input
      - M5
-     - x 248.796
+     - x 265.020
      - clk
    * - pg3_ready
      - north
      - output
      - M5
-     - x 248.988
+     - x 265.404
      - clk
    * - row_out_data[511:0]
      - east
      - output
      - M4, M6
-     - y 1.884 to 53.436
+     - y 1.020 to 53.328
      - clk
    * - row_out_valid
      - east
      - output
-     - M4
-     - y 53.532
+     - M6
+     - y 36.944
      - clk
    * - apb_paddr[11:0]
      - south
      - input
      - M5, M7
-     - x 0.732 to 76.624
+     - x 0.732 to 139.164
      - apb_clk
    * - apb_pwdata[31:0]
      - south
@@ -183,108 +183,108 @@ scripts/pin_table.py (make pin-table), and is regenerated rather than edited.
      - M5, M7
      - x 35.388 to 258.972
      - clk
-   * - rst_n
-     - south
-     - input
-     - M5
-     - x 70.236
-     - clk
-   * - apb_rst_n
-     - south
-     - input
-     - M5
-     - x 70.908
-     - apb_clk
    * - apb_prdata[31:0]
      - south
      - output
      - M5, M7
-     - x 73.040 to 225.468
-     - apb_clk
-   * - apb_pready
-     - south
-     - output
-     - M5
-     - x 74.172
-     - apb_clk
-   * - apb_penable
-     - south
-     - input
-     - M5
-     - x 74.268
-     - apb_clk
-   * - apb_pslverr
-     - south
-     - output
-     - M7
-     - x 74.320
-     - apb_clk
-   * - apb_psel
-     - south
-     - input
-     - M5
-     - x 74.652
+     - x 135.132 to 205.212
      - apb_clk
    * - apb_pwrite
      - south
      - input
      - M5
-     - x 74.844
+     - x 139.644
      - apb_clk
-   * - apb_clk
+   * - apb_psel
+     - south
+     - input
+     - M5
+     - x 139.932
+     - apb_clk
+   * - apb_penable
      - south
      - input
      - M7
-     - x 127.056
-     - clock pin
-   * - scan_mode
+     - x 140.240
+     - apb_clk
+   * - apb_pready
+     - south
+     - output
+     - M5
+     - x 140.412
+     - apb_clk
+   * - apb_pslverr
+     - south
+     - output
+     - M7
+     - x 140.880
+     - apb_clk
+   * - apb_rst_n
+     - south
+     - input
+     - M7
+     - x 141.904
+     - apb_clk
+   * - rst_n
      - south
      - input
      - M5
-     - x 134.556
-     - static (0 in this mode)
-   * - scan_en
-     - south
-     - input
-     - M5
-     - x 148.764
-     - static (0 in this mode)
+     - x 142.620
+     - clk
    * - clk
      - south
      - input
      - M5
      - x 149.052
      - clock pin
-   * - scan_out[39]
+   * - scan_en
      - south
-     - output
-     - M5
-     - x 169.980
-     - apb_clk
-   * - tbl_valid
+     - input
+     - M7
+     - x 150.096
+     - static (0 in this mode)
+   * - apb_clk
      - south
-     - output
-     - M5
-     - x 178.044
-     - clk
+     - input
+     - M7
+     - x 160.720
+     - clock pin
+   * - scan_mode
+     - south
+     - input
+     - M7
+     - x 165.200
+     - static (0 in this mode)
    * - tbl_ready
      - south
      - input
      - M5
-     - x 178.236
+     - x 169.404
      - clk
-   * - tbl_last
+   * - tbl_valid
      - south
      - output
      - M5
-     - x 178.332
+     - x 169.500
      - clk
    * - tbl_data[63:0]
      - south
      - output
      - M5, M7
-     - x 178.512 to 222.928
+     - x 169.552 to 203.088
      - clk
+   * - tbl_last
+     - south
+     - output
+     - M5
+     - x 169.788
+     - clk
+   * - scan_out[39]
+     - south
+     - output
+     - M7
+     - x 174.288
+     - apb_clk
    * - scan_in[39]
      - south
      - input
@@ -295,13 +295,13 @@ scripts/pin_table.py (make pin-table), and is regenerated rather than edited.
      - west
      - input
      - M4, M6
-     - y 1.616 to 53.328
+     - y 1.020 to 53.244
      - clk
    * - row_in_valid
      - west
      - input
-     - M4
-     - y 53.340
+     - M6
+     - y 36.944
      - clk
 
 .. pin table end
@@ -453,8 +453,9 @@ In the shift mode every port has 4 ns (40% of the 10 ns period) each way on the 
 logic. A budget counts from the clock edge at the block's register nearest the mean clock
 arrival of the level, not from the clk pin. The chip's registers on these ports must
 therefore be clocked at the block's mean insertion delay, which is given below from the
-sign-off reports of runs etb-signoff-7 and etb_hist-signoff-6. The timing views carry this latency
-inside their arcs.
+sign-off reports of runs etb-signoff-9 and etb_hist-signoff-9. The 1.3 GHz runs
+(etb_1300-signoff-1 and etb_hist_1300-signoff-1) read the same layout and give the same
+delays. The timing views carry this latency inside their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -465,23 +466,66 @@ inside their arcs.
      - TT
      - FF
    * - clk, etb
-     - 468 ps
-     - 330 ps
-     - 252 ps
+     - 444 ps
+     - 308 ps
+     - 231 ps
    * - apb_clk, etb
-     - 146 ps
-     - 102 ps
-     - 77 ps
+     - 101 ps
+     - 72 ps
+     - 55 ps
    * - clk, etb_hist alone
      - 259 ps
-     - 181 ps
-     - 136 ps
+     - 182 ps
+     - 137 ps
 
-At 1.2 GHz the top closes at +14.0 ps of setup slack at SS in the functional mode and
-+7.5 ps of hold slack at SS and +7.9 ps at FF (run etb-signoff-7). The worst setup path ends
-at a staging macro's chip enable, so that figure is an estimate. The top's port registers
-see their clock within 5% of the period of the mean arrival, 41.65 ps at 1.2 GHz and
-38.45 ps at 1.3 GHz.
+The top's port registers must see their clock within 5% of the period of the mean arrival,
+41.65 ps at 1.2 GHz and 38.45 ps at 1.3 GHz. The farthest of them, a row-bus register
+(u_rowbus.stage_data[265]), is 28.2 ps from the mean at SS, 22.9 ps at TT and 20.1 ps at FF,
+and the partition's port registers lie within 5.7 ps of its own mean. The worst clock slew
+at a register is 28.8 ps at TT in the top and 24.8 ps in the partition, against a limit of
+60 ps. These figures come from the same four runs.
+
+The worst slacks of the functional mode are given below (runs etb-signoff-9 and
+etb_hist-signoff-9 at 1.2 GHz, etb_1300-signoff-1 and etb_hist_1300-signoff-1 at 1.3 GHz).
+Hold does not depend on the period. The top's worst setup path ends at a partition's timing
+view and its worst hold path at FF at a table buffer macro, so both are estimates. In the shift
+mode setup has more than 5.3 ns to spare and hold is as in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Level, check
+     - 1.2 GHz
+     - 1.3 GHz
+     - Worst path
+   * - etb, setup at SS
+     - +44.9 ps
+     - +12.9 ps
+     - pg2_valid to u_hist2/pg_valid
+   * - etb, hold at SS
+     - +30.7 ps
+     - +30.7 ps
+     - u_builder.g_stage[0].u_stage.write_addr[5] to the scan input of
+       u_builder.g_stage[1].u_stage.write_data[16]
+   * - etb, hold at FF
+     - +10.2 ps
+     - +10.2 ps
+     - u_builder.u_tblout.beat_next[4] to u_builder.u_tblout.u_ram1.u_macro/addr_in[5]
+   * - etb_hist, setup at SS
+     - +58.4 ps
+     - +26.4 ps
+     - pg_valid to beat_data[36]
+   * - etb_hist, hold at FF
+     - +11.4 ps
+     - +11.4 ps
+     - pg_data[14] to beat_data[14]
+
+The project's own timing of both levels flat, on the layout flow's extraction, is tighter
+inside the top at 1.3 GHz than the sign-off command, which extracts the layout again. It
+reads +5.7 ps of setup at SS from u_builder.u_tans.arrive_index[2] to
+u_builder.u_tans.item_length[0][3] (run own-checks-4), a path that the sign-off run times at
++25.0 ps (run etb_1300-signoff-1). The difference has not been traced.
 
 
 Resets
@@ -549,7 +593,7 @@ inverted.
      - the APB unit
 
 The 40 chains hold 8,102 flops, as the project's scan check traced them through the final
-netlists (run own-checks-2). Chains with 111, 645 and 43 flops invert, and those with 110 do
+netlists (run own-checks-4). Chains with 111, 645 and 43 flops invert, and those with 110 do
 not.
 
 
@@ -598,46 +642,60 @@ Colborne-ETB interface, section APB.
 From an idle block the test takes 3,268 clk cycles (2.72 us at 1.2 GHz, 2.51 us at
 1.3 GHz) from the core's taking the request to BIST_ACK. The partitions' engines take 706 of
 them (640 for March C-, 64 for the clear that follows and 2 to start) and the top's engine
-2,560. The request crosses into clk in 2 or 3 clk edges and the acknowledge back into
-apb_clk in 2 or 3 apb_clk edges, so software sees BIST_ACK about 2.75 us after its write at
-1.2 GHz (run views-1). At 1.3 GHz the testbench's polling saw it 2.57 us after the write
-(+test=reset_sweep in the bench check of etb_1300). Pages in progress and tables still to be
-sent lengthen the wait, and there is no time-out. A request that is set when the core leaves
+2,560. These counts were taken on the RTL (run views-1), which release 1.1 does not change.
+The request crosses into clk in 2 or 3 clk edges and the acknowledge back into apb_clk in 2
+or 3 apb_clk edges. The testbench's polling of STATUS saw BIST_ACK 2.79 us after the write
+at 1.2 GHz and 2.57 us at 1.3 GHz (+test=reset_sweep in the bench checks of runs
+etb-signoff-9 and etb_1300-signoff-1). Pages in progress and tables still to be sent
+lengthen the wait, and there is no time-out. A request that is set when the core leaves
 reset starts nothing, and it must be written to 0 and then to 1 once STATUS.CORE_RESET reads
 0.
+
+The project's BIST check on the final netlists of both levels gave the same 706 and 2,560
+cycles at both periods (run own-checks-4). It read BIST_ACK 3,310 clk cycles after the write
+at 1.2 GHz (2.76 us) and 3,324 at 1.3 GHz (2.56 us), and a stuck bit in each of the 40
+macros in turn set that macro's fail bit alone.
 
 
 Power
 =====
 
 Power is standard-cell power at TT (0.70 V, 25 C) from the testbench's activity on the final
-netlists of both levels, without the SRAM macros, at 1.2 GHz (run own-checks-2). The 1.3 GHz
-figures are not yet measured.
+netlists of both levels, without the SRAM macros, at each grade (run own-checks-4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 14 16
+   :widths: 20 44 12 12 12
 
    * - Load
      - Activity
-     - Power
+     - 1.2 GHz
+     - 1.3 GHz
      - Of full load
    * - full load
      - all four partitions streaming random bytes, tables building, row bus toggling at
        50%
-     - 33.09 mW
+     - 34.18 mW
+     - 37.02 mW
      - 100%
    * - idle
      - clocks running, no traffic, no macro enabled
-     - 1.36 mW
+     - 1.40 mW
+     - 1.51 mW
      - 4.1%
    * - one partition
      - partition 0 streaming with its tables building, the rest and the row bus idle
-     - 7.51 mW
-     - 22.7%
+     - 7.60 mW
+     - 8.23 mW
+     - 22.2%
 
-The specification's limits are 15% for idle and 40% for one partition at either grade. For
-supply planning an enabled macro draws 1.5 mW (64x64 lane macro), 2.0 mW (256x32 staging
+The specification's limits are 15% for idle and 40% for one partition at either grade. The
+sign-off command's power at full load, which counts every SRAM macro at its Liberty power
+plus its stated draw, is 248.4 mW for the block at 1.2 GHz and 268.8 mW at 1.3 GHz, with
+46.64 mW and 50.48 mW for each partition (runs etb-signoff-9, etb_1300-signoff-1,
+etb_hist-signoff-9 and etb_hist_1300-signoff-1).
+
+For supply planning an enabled macro draws 1.5 mW (64x64 lane macro), 2.0 mW (256x32 staging
 macro) or 3.0 mW (256x64 list and table macros) at 1.2 GHz, which is 68 mW with all 40
 enabled, and 1.63, 2.17 or 3.25 mW at 1.3 GHz, which is 73.8 mW. These draws are the
 specification's, not measured.
@@ -649,44 +707,51 @@ Static drop
 The drops of the two levels add. The specification holds their sum to 3% per rail at 1.25
 times full load and shares it out at full load as 2.0% at the top and 0.4% in the partition
 at 1.2 GHz, and 2.1% and 0.3% at 1.3 GHz (Colborne-ETB specification, section Speed
-grades). The figures below are those of the 1.2 GHz grade. Two analyses are given. The
-sign-off command's analysis adds the stated macro draw to each macro's own Liberty power,
-which counts a lane macro at 5.5 mW. The project's own analysis takes every macro at its
-stated draw and all power at 1.25 times full load.
+grades). Two analyses are given. The sign-off command's analysis adds the stated macro draw
+to each macro's own Liberty power, which counts a lane macro at 5.5 mW at 1.2 GHz and
+6.0 mW at 1.3 GHz. The project's own analysis takes every macro at its stated draw and all
+power at 1.25 times full load, and holds each level to its share scaled alike. Each cell
+gives the drop on VDD and on VSS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 30 12 16 10 16 10
 
    * - Analysis
      - Level
-     - VDD
-     - VSS
+     - 1.2 GHz
      - Limit
-   * - sign-off command, full load (run etb-signoff-7)
+     - 1.3 GHz
+     - Limit
+   * - sign-off command, full load (runs etb-signoff-9, etb_1300-signoff-1)
      - etb
-     - 1.86%
-     - 1.76%
+     - 1.80%, 1.67%
      - 2.0%
-   * - sign-off command, full load (run etb_hist-signoff-6)
+     - 1.95%, 1.81%
+     - 2.1%
+   * - sign-off command, full load (runs etb_hist-signoff-9, etb_hist_1300-signoff-1)
      - etb_hist
-     - 0.20%
-     - 0.23%
+     - 0.20%, 0.23%
      - 0.4%
-   * - stated macro draws, 1.25 times full load (run own-checks-2)
+     - 0.22%, 0.25%
+     - 0.3%
+   * - stated macro draws, 1.25 times full load (run own-checks-4)
      - etb
-     - 1.70%
-     - 1.71%
+     - 1.41%, 1.53%
      - 2.5%
-   * - stated macro draws, 1.25 times full load (run own-checks-2)
+     - 1.53%, 1.66%
+     - 2.625%
+   * - stated macro draws, 1.25 times full load (run own-checks-4)
      - etb_hist
-     - 0.17%
-     - 0.21%
+     - 0.18%, 0.24%
      - 0.5%
-   * - stated macro draws, 1.25 times full load (run own-checks-2)
+     - 0.20%, 0.26%
+     - 0.375%
+   * - stated macro draws, 1.25 times full load (run own-checks-4)
      - sum
-     - 1.87%
-     - 1.92%
+     - 1.59%, 1.77%
+     - 3%
+     - 1.73%, 1.92%
      - 3%
 
 At the top both analyses use the bump model of section Supply. The partition's analyses
@@ -697,11 +762,12 @@ Row bus
 =======
 
 The row bus passes from the west edge to the east edge through two 513-bit register stages
-(1,026 flops) near the west and east ends of the south band. row_out_valid and
-row_out_data follow row_in_valid and row_in_data exactly two clk edges later. The bus has
-no ready and no reset, so it keeps passing rows while either reset is asserted. After
-power-up and after scan shift the chip drives row_in_valid low for two clk edges before it
-relies on row_out_valid.
+(1,026 flops). The 512 data flops of each stage stand in the wide free column near its end
+of the south band (x = 14.8 to 44.8 um and 253.3 to 283.3 um, run etb-route-3).
+row_out_valid and row_out_data follow row_in_valid and row_in_data exactly two clk edges
+later. The bus has no ready and no reset, so it keeps passing rows while either reset is
+asserted. After power-up and after scan shift the chip drives row_in_valid low for two clk
+edges before it relies on row_out_valid.
 
 The row-bus flops stand outside the block's idle gating. Each stage's 512 data flops are
 gated only by that stage's input valid, and the two valid flops run on the free clock every
@@ -739,7 +805,8 @@ and parasitics are read for each of u_hist0 to u_hist3.
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a
        session with its corner alone, from the functional constraints without their
        driving cells. scan_en and scan_mode have no arcs, since they are constant in that
-       mode. The views are timed with the 5% OCV derate that every other cell gets.
+       mode. One set serves both grades. The views are timed with the 5% OCV derate that
+       every other cell gets.
    * - netlist
      - NAME.v
      - The final netlist with the scan chains stitched. It also holds the tap, fill and
@@ -748,18 +815,22 @@ and parasitics are read for each of u_hist0 to u_hist3.
      - NAME.ss.spef, NAME.tt.spef, NAME.ff.spef
      - The kit has one set of extraction rules, so the three files hold the same extraction.
    * - constraints
-     - NAME.func.sdc, NAME.shift.sdc
-     - One for each mode, written out from a timed session at SS, so that each budget names
-       its reference register and the files read without the sign-off helper that the
-       repository's constraints source. At TT and FF the helper picks a neighbouring
-       register whose clock arrives up to 5 ps later (run views-1).
+     - NAME.func.sdc (1.2 GHz), NAME_1300.func.sdc (1.3 GHz), NAME.shift.sdc
+     - The functional mode's once for each grade and the shift mode's once, since that mode
+       takes no grade. Each is written out from a timed session at SS, so that each budget
+       names its reference register and the files read without the sign-off helper that the
+       repository's constraints source. At TT and FF the helper can pick another register
+       near the mean. On an earlier layout its clock arrived up to 5 ps after the named
+       register's (run views-1), and this has not been measured on the release 1.1 layout.
 
 The partition's timing views were checked against flat timing across the hierarchy at SS,
-TT and FF in both modes (run views-2). At every port of the four partition copies the top
-on the partition's views was within 2.3 ps of flat timing. For hold it was up to 1.7 ps
-optimistic at SS, 1.1 ps at TT and 0.6 ps at FF, and for setup at most 0.1 ps. Without the
-5% derate on the partition copies the views read about 22 ps optimistic for hold at SS.
-These figures rest on the views and are estimates. The top's own views were not compared in
-this way. The clock-to-output of every view is its own corner's, as written. A partition
-output reaches its pin 459 ps after the clk pin at SS, 310 ps at TT and 225 ps at FF
-(cnt_valid, at the tables' smallest load and clock slew).
+TT and FF, in the functional mode at each grade and in the shift mode, nine combinations in
+all (run own-checks-4). At every port of the four partition copies the top on the
+partition's views was within 2.3 ps of flat timing. For hold it was up to 1.5 ps optimistic
+at SS, 1.0 ps at TT and 0.5 ps at FF, and for setup at most 0.1 ps. The worst slacks of the
+whole top agree within 0.1 ps, among them +5.7 ps of setup at SS at 1.3 GHz and +11.1 ps of
+hold at FF. These figures rest on the views and are estimates. On an earlier layout a view
+timed without the 5% derate on the partition copies read about 22 ps optimistic for hold at
+SS (run views-1). This has not been measured on the release 1.1 layout. The top's own views
+were not compared in this way. The clock-to-output of every view is its own corner's, as
+written.
