@@ -298,6 +298,15 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,004 um2
+   * - clean-signoff-3
+     - both, both grades
+     - sign-off from a clean checkout of release 1.1, four PASS
+     - +12.9 ps (etb_1300)
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 4,004 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -310,3 +319,5 @@ and its placement trials (record runs/etb-route-3.rst); the kept setting routed 
 Runs etb_hist-signoff-8 and -9, etb_hist_1300-signoff-1, etb-signoff-9 and
 etb_1300-signoff-1 sign off the one layout of release 1.1 at both grades (record
 runs/grade-signoff-1.rst).
+Run clean-signoff-3 rebuilt release 1.1 (tag release-1.1) from a clean checkout and signed
+off all four configurations with byte-identical GDS (record runs/clean-signoff-3.rst).
