@@ -176,3 +176,4 @@ include scripts/ir_stated.mk
 include scripts/proof.mk
 include tools/equiv.mk
 include ci.mk
+include eco/eco.mk

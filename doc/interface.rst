@@ -427,9 +427,34 @@ takes effect at the edge that completes it. apb_paddr[11:2] selects a word.
      - 0
      - bits 3:0 staging macros 0 to 3, bit 4 sort list, bit 5 merge list, bit 6 table
        buffer 0, bit 7 table buffer 1, others 0
+   * - 0x014
+     - EVENTS
+     - RW1C
+     - 0x0000_0000
+     - bit 0 CORE_RESET_SEEN. Other bits read 0 and ignore writes. Release 1.2 and later.
 
 A read of any other address returns 0 with apb_pslverr high. A write to any other address
-or to a read-only register is ignored with apb_pslverr high.
+or to a read-only register is ignored with apb_pslverr high. The neighbours of EVENTS
+therefore answer as follows.
+
+.. list-table:: Responses around EVENTS
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Offset
+     - Read
+     - Write
+   * - 0x010
+     - BIST_FAIL_TOP, apb_pslverr low
+     - ignored, apb_pslverr high
+   * - 0x014
+     - EVENTS, apb_pslverr low
+     - bit 0 = 1 clears CORE_RESET_SEEN, apb_pslverr low
+   * - 0x018
+     - 0, apb_pslverr high
+     - ignored, apb_pslverr high
+
+Releases 1.0 and 1.1 have no EVENTS register, and 0x014 answers there as 0x018 does.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -459,6 +484,16 @@ both clear. A core reset of the minimum length sets CORE_RESET for at least one 
 cycle, which a read sees only if its setup phase ends in that cycle. Polling is sure to see
 a core reset only if it lasts more than two apb_clk periods, 25 clk edges at 1.2 GHz and 27
 at 1.3 GHz. BIST_FAIL, BIST_FAIL_HIST and BIST_FAIL_TOP read 0 while BIST_ACK reads 0.
+
+EVENTS.CORE_RESET_SEEN records a core reset that polling of STATUS can miss. It is set at
+every apb_clk edge at which STATUS.CORE_RESET is set, so a core reset of the minimum length
+sets it at any phase against apb_clk. A write to EVENTS with bit 0 = 1 clears it at the
+completing edge, and a write with bit 0 = 0 leaves it as it is. At an edge that both sets
+and clears it, the set wins, so a clear written while the core is still in reset leaves the
+bit set. Only an APB reset or a clear by software takes it to 0, and the APB reset clears
+it whatever the core does. A core reset that outlasts the APB reset, as at power-up when
+rst_n is released after apb_rst_n, sets the bit once apb_pready is high, so software
+clears it at boot.
 
 
 BIST
@@ -499,6 +534,16 @@ each start disarms it. A request that is already set when the core leaves reset,
 held through a core reset, therefore starts nothing, and a CTRL register that powers up set
 cannot start a test before the APB reset clears it. After a core reset software writes
 BIST_REQ = 0 and then BIST_REQ = 1 once STATUS.CORE_RESET reads 0.
+
+Software that holds BIST_REQ and finds EVENTS.CORE_RESET_SEEN set re-arms the request:
+
+1. writes EVENTS = 1, which clears the bit,
+2. reads STATUS until CORE_RESET = 0, then reads EVENTS again and starts over at step 1
+   while it reads 1,
+3. writes CTRL.BIST_REQ = 0 and then CTRL.BIST_REQ = 1,
+4. reads STATUS until BIST_ACK = 1, as in step 2 of the handshake above.
+
+A core reset during steps 2 to 4 sets the bit again, and the sequence repeats.
 
 If BIST_REQ falls during a run, by a write or by an APB reset, the run goes on to its end
 and stops without BIST_ACK. BIST_BUSY and bist_run then fall, and the fail registers read 0.
@@ -628,7 +673,7 @@ changes.
      - apb_pready falls. A transfer in its access phase at this edge completes, and later
        access phases wait for apb_pready.
    * - 4 after assertion
-     - CTRL is 0.
+     - CTRL and EVENTS are 0.
    * - 3 after release
      - apb_pready rises.
    * - 4 after release
@@ -669,7 +714,12 @@ Where requests meet
    * - APB access while the core is in reset
      - The access completes as usual. STATUS reads CORE_RESET = 1 and BIST_ACK = BIST_BUSY =
        0, and the fail registers read 0. A BIST_REQ = 1 written then is held in CTRL and
-       starts no test.
+       starts no test. EVENTS.CORE_RESET_SEEN is set.
+   * - A write of EVENTS = 1 at an edge at which STATUS.CORE_RESET is set
+     - CORE_RESET_SEEN stays set.
+   * - An APB reset during a core reset
+     - EVENTS is 0 until apb_pready rises, and is set at the next edge if STATUS.CORE_RESET
+       is still set then. A read that waited through the APB reset returns 0.
    * - BIST_REQ during a page, a drain or a table build
      - The page in progress is completed, drained, built and sent before the top's engine
        starts. A partition's engine starts after its own drain. Pages not yet started wait

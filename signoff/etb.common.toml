@@ -1,9 +1,6 @@
-# the top's configuration at both speed grades: files, macros, inserted ports,
-# crossings and allowances. signoff/etb.toml and signoff/etb_1300.toml include it.
-[files]
-synth = "build/etb/1_synth.v"
-def = "build/etb/7_eco.def"
-gds = "build/etb/etb.gds"
+# the top's configuration at both speed grades: macros, inserted ports,
+# crossings and allowances. The release's configurations (signoff/etb.toml, etb_1300.toml)
+# and the ECO's (signoff/etb_eco.toml, etb_eco_1300.toml) include it.
 
 # the core reset pin is asynchronous, and timed like a scan pin so that its
 # synchronizer and the shift-mode bypass both see a bounded arrival

@@ -3,6 +3,12 @@ include = ["signoff/etb.limits.toml", "signoff/etb.bumps.toml", "signoff/etb.com
 design = "designs/etb.json"
 patience = 2
 
+# the release's layout
+[files]
+synth = "build/etb/1_synth.v"
+def = "build/etb/7_eco.def"
+gds = "build/etb/etb.gds"
+
 # the functional mode at this grade's clock and port budgets
 [[mode]]
 name = "func"

@@ -3,6 +3,12 @@ include = ["signoff/etb_1300.limits.toml", "signoff/etb.bumps.toml", "signoff/et
 design = "designs/etb_1300.json"
 patience = 2
 
+# the release's layout
+[files]
+synth = "build/etb/1_synth.v"
+def = "build/etb/7_eco.def"
+gds = "build/etb/etb.gds"
+
 # the functional mode at this grade's clock and port budgets
 [[mode]]
 name = "func"
