@@ -150,16 +150,21 @@ bumps: signoff/etb.bumps.toml
 
 # every level to GDS and its whole sign-off run at both grades, the partition first,
 # since the top's check of its levels reads the partition's run at the same grade, then
-# the project's own checks. All of them go ahead, and the target fails if any does.
+# release 1.2's ECO on the top, then the project's own checks on release 1.1's layout and
+# on the ECO's. All of them go ahead, and the target fails if any does.
 SIGNOFF ?= signoff
 
-signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds signoff/etb.bumps.toml
+signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds signoff/etb.bumps.toml \
+  $(BUILD)/etb_eco/etb.gds eco-sources
 	@status=0; \
 	$(SIGNOFF) run signoff/etb_hist.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_hist_1300.toml || status=1; \
 	$(SIGNOFF) run signoff/etb.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_1300.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_eco.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_eco_1300.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # the flow's part of continuous integration: the partition through global placement and its floorplan check

@@ -5,14 +5,14 @@ comma := ,
 
 # the sign-off configurations read their files from build/, so these runs need BUILD=build
 CI_SIGNOFF := build/signoff/ci
-CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 early-etb_hist early-etb
+CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 early-etb_hist early-etb
 ifneq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error the sign-off configurations read build/, so run $(filter $(CI_GOALS),$(MAKECMDGOALS)) with BUILD=build)
 endif
 endif
 
-.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb function-etb_1300 early-etb_hist early-etb ci-top-synth
+.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 early-etb_hist early-etb ci-top-synth
 
 # $(1) configuration, $(2) output folder, $(3) what to judge. A run passes with exit 0
 # and a last line of SIGNOFF PASS, PARTIAL or OPEN.
@@ -39,7 +39,14 @@ function-etb:
 function-etb_1300:
 	$(call signoff_ci,signoff/etb_1300.toml,$(CI_SIGNOFF)/etb_1300.function,--only lock$(comma)design$(comma)bench)
 
-ci-function: function-etb_hist function-etb function-etb_1300
+# release 1.2's bench on the patched copies, with coverage and mutants, and at 0.769 ns
+function-etb_eco: eco-sources
+	$(call signoff_ci,signoff/etb_eco.toml,$(CI_SIGNOFF)/etb_eco.function,--only $(CI_FUNCTION))
+
+function-etb_eco_1300: eco-sources
+	$(call signoff_ci,signoff/etb_eco_1300.toml,$(CI_SIGNOFF)/etb_eco_1300.function,--only lock$(comma)design$(comma)bench)
+
+ci-function: function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300
 
 # the placed partition against its RTL
 ci-equiv: equiv-etb_hist equiv-case-etb_hist
@@ -58,9 +65,10 @@ early-etb: ci-top-synth
 ci-early: early-etb_hist early-etb
 
 # the 1.3 GHz design descriptions against their generator, and a stale one that it must refuse
-GRADED_DESIGNS := etb etb_hist
+GRADED_DESIGNS := etb etb_hist etb_eco
 .PHONY: ci-grade-designs ci-grade-designs-case
 ci-grade-designs:
+	@$(PYTHON) scripts/eco_design.py designs/etb.json designs/etb_eco.json --check
 	@for design in $(GRADED_DESIGNS); do \
 	  $(PYTHON) scripts/grade_design.py designs/$$design.json designs/$${design}_1300.json --check || exit 1; \
 	done
@@ -71,11 +79,12 @@ ci-grade-designs-case:
 	@! cmp -s designs/etb_1300.json $(CASES_OUT)/etb_1300.json || { echo "FAIL case grade_design: tests/cases/grade_design_stale.sed changed nothing"; exit 1; }
 	@$(call expect_fail,$(PYTHON) scripts/grade_design.py designs/etb.json $(CASES_OUT)/etb_1300.json --check,grade_design,differs from designs/etb.json)
 
-ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case
+ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco
 
-# writes the 1.3 GHz design descriptions anew from the release's
+# writes the ECO's and the 1.3 GHz design descriptions anew from the release's
 .PHONY: grade-designs
 grade-designs:
+	@$(PYTHON) scripts/eco_design.py designs/etb.json designs/etb_eco.json
 	@for design in $(GRADED_DESIGNS); do \
 	  $(PYTHON) scripts/grade_design.py designs/$$design.json designs/$${design}_1300.json || exit 1; \
 	done

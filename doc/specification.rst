@@ -670,7 +670,8 @@ fall in the middle of a table.
 etb_rowbus has two 513-bit stages (512 data bits and the valid). Each stage's data register
 is gated by its input valid, the valid registers run on the free clock, and no register of
 the row bus is reset. etb_apb holds the registers of the APB map and the three synchronizers
-of BIST_ACK, BIST_BUSY and CORE_RESET.
+of BIST_ACK, BIST_BUSY and CORE_RESET. From release 1.2 it also holds EVENTS (section
+Core-reset event).
 
 BIST sequencer
 --------------
@@ -1214,6 +1215,77 @@ takes place in the test. The detected classes hold for one fault a macro at a ti
      - no, because the test has no pause and never reads a word twice without a write
        between
 
+
+Core-reset event
+================
+
+Release 1.2 adds the EVENTS register (Colborne-ETB interface, section APB), whose bit
+CORE_RESET_SEEN records a core reset that polling of STATUS can miss. STATUS.CORE_RESET is a
+level behind a two-flop synchronizer, so a poll sees it for certain only when the reset lasts
+over two apb_clk periods (25 clk edges at 1.2 GHz, 27 at 1.3 GHz), while the minimum core
+reset is 16 edges. A BIST request held through such a reset starts nothing, and software
+that did not see the reset waits for BIST_ACK without end.
+
+The bit is one flip-flop in apb_clk, set from the existing synchronizer's output, so no new
+crossing is made:
+
+.. code-block:: systemverilog
+
+   if (!rst_logic_n)            core_reset_seen <= 0;   // APB reset
+   else if (!core_rst_sync_n)   core_reset_seen <= 1;   // set wins
+   else if (events_clear)       core_reset_seen <= 0;   // write of 1 to 0x014
+
+A read of 0x014 returns it in bit 0 and no longer flags an error, and a write to 0x014
+completes without an error. Every other register, bit and port is as in release 1.1.
+
+Implementation
+--------------
+
+Release 1.2 is an ECO on release 1.1's routed top. Release 1.1's RTL, constraints and layout
+scripts are frozen, so that make still rebuilds its database, and the partition is not
+touched. The RTL change (eco/etb_apb.patch) and the testbench change (eco/etb_tb.patch) are
+patches that make applies to copies under build/etb_eco. The patched RTL, synthesized by the
+released script and settings, is the reference for equivalence and is never laid out.
+
+The ECO stage (eco/core_reset_event.tcl, make eco-etb_eco) starts from release 1.1's final
+top database and adds 15 cells, all of them beside the APB unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cells
+     - Function
+   * - OR5, NAND2, OR4, NOR2
+     - word 5 of apb_paddr[11:2]
+   * - INV, OR2, NAND3
+     - the response load at word 5, low active
+   * - AND5
+     - a write of bit 0 = 1 to word 5
+   * - NOR2, NOR2, NOR2 and one SDFHx1
+     - the next state and the CORE_RESET_SEEN flop
+   * - NOR2, OR2 in front of apb_prdata[0].D
+     - the bit at 0x014 joins the old read data, which is 0 there
+   * - AND2 in front of apb_pslverr.D
+     - the old error, which is 1 at 0x014, is masked there
+
+Every old gate stays in use. The new flop is a scan flop on apb_clk's leaf that clocks the
+patched registers, stitched between u_apb.bist_req and u_apb.rst_logic_n, neither of them a
+synchronizer's first stage. The APB chain (scan_in[39] to scan_out[39]) grows from 43 to 44
+flops, and since the flop's only output is QN, scan_out[39] now shows the shifted data
+without inversion where release 1.1 inverted it.
+
+The cells go into free sites near the patched registers. A site is taken only where every
+signal pin has two M2 tracks clear of other nets' wires, with two sites free on each side,
+and only the fill under the new cells is removed. No start cell moves. The router then routes
+the 15 new nets, reroutes the three nets that lost a pin (the old D nets of apb_prdata[0] and
+apb_pslverr, and bist_req's scan output), and adds a branch to each of the 18 nets that only
+gained one. Every other net with a pin within 7 um of the touched nets' pins (2,670 nets) is
+held while the router runs: its wire
+is detached and its shapes stand as special wiring, which the router neither routes nor
+moves, and the wire is put back unchanged afterwards. In a first trial without the hold, the
+router moved 13 neighbouring nets, a clk leaf among them. A DRC check
+with the held wires back must find nothing. Fill, extraction and the GDS follow.
 
 Changes from the architecture plan
 ==================================
