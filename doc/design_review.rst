@@ -283,3 +283,82 @@ synchronizer; that software polling STATUS catches such a pulse is still not sho
 that should fall while a partition takes beats fell after 8,000 cycles in which partition 1
 took none (the testbench's note), so that case is not covered at 1.3 GHz. At 0.833 ns all
 four fall inside a page.
+
+
+Review of the core-reset event ECO
+==================================
+
+The core-reset event ECO (Colborne-ETB specification, section Core-reset event) was reviewed
+against the requirements, the released RTL, testbench and constraints, and the sign-off
+command's rules for a frozen layout. Rows E1 to E5 name the check of the ECO's sign-off
+configurations (etb_eco, etb_eco_1300) or the project's check that shows each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - E1
+     - Copying only the new flop's cone leaves a read of 0x014 returning 0 with
+       apb_pslverr high, because apb_prdata[0] and apb_pslverr take their next state from
+       the old decode (read data 0 and an address error at word 5). The EVENTS test and
+       equivalence with the resynthesized RTL then fail on both registers. Copying all
+       three cones instead leaves dead gates, and sweeping them removes start cells.
+     - serious
+     - Patch logic in front of the two D inputs, an OR of the new read term into
+       apb_prdata[0] and an AND of apb_pslverr with the inverted match of 0x014. Every old
+       gate stays in use, and the three registers are named in the frozen exceptions.
+     - equiv and rtl of etb_eco and etb_eco_1300, and the EVENTS tests of +test=bist on
+       the ECO's netlist in their gatesim check (runs etb_eco-signoff-1 and
+       etb_eco_1300-signoff-1)
+     - see the runs
+   * - E2
+     - Stitching the new flop into a chain changes its successor's scan input, and the
+       frozen logic item compares next-state functions with scan_en free, so it fails on
+       a register outside the APB unit. An exception that matches no change fails too.
+     - serious
+     - The flop is stitched between u_apb.bist_req and u_apb.rst_logic_n, neither a
+       synchronizer's first stage. rst_logic_n is named in the exceptions with its reason,
+       and chain 39 grows from 43 to 44 flops.
+     - frozen logic of etb_eco and etb_eco_1300, and make check-scan on the ECO's layout
+       (run own-checks-eco-1)
+     - see the runs
+   * - E3
+     - An incremental route moves neighbouring wires and clock trunks, and the APB unit
+       sits on the south edge beside the clk trunk. The 1.3 GHz margins (flat setup
+       +5.7 ps, hold +10.2 ps at FF, port skew 28.2 ps of 38.45 ps) can go negative, and the
+       frozen placement and tree leave only resizing to repair them. A first trial of the
+       ECO without holding the other wires moved 13 nets, a clk leaf among them.
+     - serious
+     - Only the new and touched nets are routed, with every other wire within reach held
+       as special wiring, and a goal holds nets_rerouted to the 36 touched nets. Flat
+       timing is compared endpoint by endpoint with the release at both grades before the
+       whole sign-off runs.
+     - frozen figures of etb_eco and etb_eco_1300 (cells_moved 0, cells_added 15,
+       nets_rerouted 36), make check-flat-compare (run eco-flat-1), and the slack and
+       clocks checks of etb_eco_1300
+     - see the runs
+   * - E4
+     - The testbench's power-up releases rst_n after apb_pready rises, so the synchronized
+       core reset is still asserted for two or three apb_clk edges and CORE_RESET_SEEN
+       reads 1 at the first read. A test written from a reset value of 0 fails, and
+       firmware that trusts it misreads the bit at boot.
+     - minor
+     - The interface states that the bit reads 1 after a power-up in which the core reset
+       ends after the APB reset, and software clears it at boot.
+     - +test=bist reads 1 after power-up, writes 0 and then 1 and reads 0
+     - see the runs
+   * - E5
+     - The released testbench already has the twelve runs that the bench allows, so the
+       EVENTS tests cannot be new runs, and a separate bench does not count towards
+       coverage or mutants.
+     - minor
+     - The test patch adds the EVENTS tests to the bist, reset_core, reset_apb, reset_both
+       and reset_sweep runs.
+     - bench, coverage and mutants checks of etb_eco
+     - see the runs

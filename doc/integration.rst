@@ -10,6 +10,13 @@ table-building top in a band along its south edge. It comes in two speed grades 
 layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200 channels (Colborne-ETB
 specification, section Speed grades).
 
+Release 1.2 is release 1.1 with one functional ECO on the top, the EVENTS register
+(Colborne-ETB interface, section APB). Its top is release 1.1's layout with 15 cells added
+beside the APB unit and 36 nets routed, and its partition is release 1.1's, unchanged. Its
+pins, abstract, outline and clock tree are release 1.1's, and the sign-off command passes
+the ECO at both grades (runs etb_eco-signoff-1 and etb_eco_1300-signoff-1). Every figure
+below that the ECO changes names its run.
+
 Release 1.1 is implemented at clk 0.769 ns and signed off at both grades on that one
 layout. The sign-off command passes the partition (runs etb_hist-signoff-9 at 1.2 GHz and
 etb_hist_1300-signoff-1 at 1.3 GHz) and the top (runs etb-signoff-9 and etb_1300-signoff-1)
@@ -549,12 +556,13 @@ synchronizer's bypass.
      - 16 clk edges, with clk running (13.3 ns at 1.2 GHz, 12.3 ns at 1.3 GHz)
      - pgN_ready and tbl_valid fall at the fifth clk edge, and no ingest or table transfer
        completes after it. Pages, drains, staged pages and tables are discarded. The row
-       bus and the APB port carry on, and STATUS.CORE_RESET reads 1.
+       bus and the APB port carry on, STATUS.CORE_RESET reads 1 and
+       EVENTS.CORE_RESET_SEEN is set.
      - The partitions clear their histograms with pgN_ready low, and pgN_ready can rise at
        the 70th edge. Page numbers start again from 0.
    * - apb_rst_n
      - 4 apb_clk edges, with apb_clk running
-     - apb_pready falls at the third apb_clk edge and CTRL clears at the fourth. The core
+     - apb_pready falls at the third apb_clk edge and CTRL and EVENTS clear at the fourth. The core
        keeps running, and a BIST run that has started ends without an acknowledge.
      - The first APB transfer can complete at the fourth edge.
 
@@ -589,12 +597,14 @@ inverted.
      - the top's clk registers
    * - 39
      - apb_clk
-     - 43
+     - 44 (43 in release 1.1)
      - the APB unit
 
-The 40 chains hold 8,102 flops, as the project's scan check traced them through the final
-netlists (run own-checks-4). Chains with 111, 645 and 43 flops invert, and those with 110 do
-not.
+The 40 chains hold 8,103 flops, as the project's scan check traced them through the final
+netlists (run own-checks-eco-1). Chains with 111 and 645 flops invert, and those with 110
+and 44 do not. The ECO's flop sits between u_apb.bist_req and u_apb.rst_logic_n, so chain
+39 is one flop longer than in release 1.1 and no longer inverts, and test patterns written
+for release 1.1 do not apply to it.
 
 
 BIST
@@ -650,6 +660,35 @@ etb-signoff-9 and etb_1300-signoff-1). Pages in progress and tables still to be 
 lengthen the wait, and there is no time-out. A request that is set when the core leaves
 reset starts nothing, and it must be written to 0 and then to 1 once STATUS.CORE_RESET reads
 0.
+
+Software must clear EVENTS at boot, since a power-up in which rst_n is released after
+apb_rst_n sets CORE_RESET_SEEN, and check it whenever it waits for BIST_ACK:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Access
+     - Result
+   * - boot
+     - write EVENTS (0x014) = 1, read STATUS until bit 2 (CORE_RESET) is 0, read EVENTS
+     - EVENTS reads 0 once the core is out of reset. If it reads 1, the core reset again,
+       and the step repeats.
+   * - 1 to 5
+     - the BIST steps above, reading EVENTS with each poll of STATUS in step 2
+     - while EVENTS reads 0, no core reset has fallen since it was cleared
+   * - re-arm
+     - if EVENTS reads 1 while BIST_REQ is held: write EVENTS = 1, read STATUS until
+       CORE_RESET is 0, read EVENTS again (and start the re-arm again on 1), write CTRL = 0
+       and then CTRL = 1
+     - the request is armed again, and step 2 goes on
+
+The testbench runs this sequence after a minimum core reset that 50 polls of STATUS did not
+see, and reaches BIST_ACK (+test=bist in the bench checks of runs etb_eco-signoff-1 and
+etb_eco_1300-signoff-1). Release 1.1 has no EVENTS register, and its software must make every
+core reset last over two apb_clk periods (25 clk edges at 1.2 GHz, 27 at 1.3 GHz) to be sure
+that a poll of STATUS sees it.
 
 The project's BIST check on the final netlists of both levels gave the same 706 and 2,560
 cycles at both periods (run own-checks-4). It read BIST_ACK 3,310 clk cycles after the write
@@ -780,7 +819,8 @@ own.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of each level from its final ECO database into
+``make handoff`` writes the views of each level from its final database (the core-reset
+event ECO's for etb, release 1.1's for etb_hist) into
 build/handoff/etb/ and build/handoff/etb_hist/, with NAME standing for etb or etb_hist. For the chip's own
 timing the etb views are enough. For a flat run across the hierarchy, the etb_hist netlist
 and parasitics are read for each of u_hist0 to u_hist3.
@@ -834,3 +874,32 @@ timed without the 5% derate on the partition copies read about 22 ps optimistic 
 SS (run views-1). This has not been measured on the release 1.1 layout. The top's own views
 were not compared in this way. The clock-to-output of every view is its own corner's, as
 written.
+
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Release
+     - Tag
+     - Contents
+   * - 1.0
+     - release-1.0
+     - Both levels laid out at 0.833 ns and signed off at 1.2 GHz.
+   * - 1.1
+     - release-1.1
+     - One layout implemented at 0.769 ns and signed off at 1.2 GHz and 1.3 GHz.
+   * - 1.2
+     - release-1.2
+     - Release 1.1 with the core-reset event ECO on the top, signed off at both grades.
+
+Each release is built from its own tag: ``git checkout release-1.1`` (or release-1.0) in a
+clean clone and ``make signoff`` rebuild that release's layouts from its committed files and
+run its sign-off. The checkout of release 1.2 holds release 1.1's RTL, constraints and layout
+scripts unchanged, so ``make gds-etb`` there still builds release 1.1's top, and
+``make gds-etb_eco`` builds release 1.2's on top of it. The hand-off views of release 1.2
+differ from release 1.1's only in the top's GDS, netlist, parasitics and timing views. The
+abstract and the pins are the same.

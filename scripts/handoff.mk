@@ -6,6 +6,16 @@ include scripts/grades.mk
 # speed grade (NAME.func.sdc at 1.2 GHz, NAME_1300.func.sdc at 1.3 GHz), and the shift
 # mode's once, since they take no grade.
 HANDOFF := $(BUILD)/handoff
+
+# the final database of each level: release 1.2's top is the ECO's, and the partition is
+# release 1.1's
+handoff_dir_etb_hist := $(BUILD)/etb_hist
+handoff_stage_etb_hist := 7_eco
+handoff_views_etb_hist := abstract-etb_hist
+handoff_dir_etb := $(BUILD)/etb_eco
+handoff_stage_etb := 8_event
+handoff_views_etb := abstract-etb_eco
+handoff_final = $(handoff_dir_$(1))/$(handoff_stage_$(1))
 handoff_corners := slow:ss typical:tt fast:ff
 handoff_func_sdcs = $(foreach g,$(GRADES),$(HANDOFF)/$(1)/$(1)$(grade_suffix_$(g)).func.sdc)
 
@@ -13,11 +23,11 @@ handoff_func_sdcs = $(foreach g,$(GRADES),$(HANDOFF)/$(1)/$(1)$(grade_suffix_$(g
 # every port budget named, so that they read without the sign-off helper: $(1) block,
 # $(2) mode, $(3) grade, or nothing for a mode that takes none
 define handoff_sdc_rule
-$(HANDOFF)/$(1)/$(1)$(if $(3),$(grade_suffix_$(3))).$(2).sdc: constraints/$(1).$(2).sdc $(BUILD)/$(1)/7_eco.v $(BUILD)/$(1)/7_eco.spef scripts/handoff_sdc.tcl $(call hard_views,$(1))
+$(HANDOFF)/$(1)/$(1)$(if $(3),$(grade_suffix_$(3))).$(2).sdc: constraints/$(1).$(2).sdc $(call handoff_final,$(1)).v $(call handoff_final,$(1)).spef scripts/handoff_sdc.tcl $(call hard_views,$(1))
 	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
 	@env $(if $(3),ETB_GRADE=$(3),-u ETB_GRADE) HANDOFF_GRADE=$(or $(3),$(GRADES_LABEL)) HANDOFF_TOP=$(1) \
-	  HANDOFF_LIBS="$$(call corner_libs,$(1),SLOW,slow)" HANDOFF_NETLIST=$(BUILD)/$(1)/7_eco.v \
-	  HANDOFF_SPEF=$(BUILD)/$(1)/7_eco.spef HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	  HANDOFF_LIBS="$$(call corner_libs,$(1),SLOW,slow)" HANDOFF_NETLIST=$(call handoff_final,$(1)).v \
+	  HANDOFF_SPEF=$(call handoff_final,$(1)).spef HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
 	  $$(PNR) -log $(HANDOFF)/logs/$$(notdir $$@).log scripts/handoff_sdc.tcl > /dev/null 2>&1 \
 	  || { grep -E "FAIL|ERROR|^Error" $(HANDOFF)/logs/$$(notdir $$@).log | tail -5; exit 1; }
 	@grep "^PASS" $(HANDOFF)/logs/$$(notdir $$@).log
@@ -25,12 +35,12 @@ $(HANDOFF)/$(1)/$(1)$(if $(3),$(grade_suffix_$(3))).$(2).sdc: constraints/$(1).$
 endef
 
 define handoff_rules
-handoff-$(1): $(BUILD)/$(1)/$(1).gds abstract-$(1) $(BUILD)/$(1)/7_eco.v $(BUILD)/$(1)/7_eco.spef $(call handoff_func_sdcs,$(1)) $(HANDOFF)/$(1)/$(1).shift.sdc
-	@test "$$($(1)_VIEW_STAGE)" = 7_eco || { echo "handoff-$(1): the timing views come from $$($(1)_VIEW_STAGE), not 7_eco"; exit 1; }
-	cp $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/7_eco.v $(HANDOFF)/$(1)/$(1).v
-	$$(foreach pair,$(handoff_corners),cp $(BUILD)/$(1)/$(1).$$(word 1,$$(subst :, ,$$(pair))).lib $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).lib &&) true
-	$$(foreach pair,$(handoff_corners),cp $(BUILD)/$(1)/7_eco.spef $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).spef &&) true
+handoff-$(1): $(handoff_dir_$(1))/$(1).gds $(handoff_views_$(1)) $(call handoff_final,$(1)).v $(call handoff_final,$(1)).spef $(call handoff_func_sdcs,$(1)) $(HANDOFF)/$(1)/$(1).shift.sdc
+	@test "$(1)" = etb || test "$$($(1)_VIEW_STAGE)" = 7_eco || { echo "handoff-$(1): the timing views come from $$($(1)_VIEW_STAGE), not 7_eco"; exit 1; }
+	cp $(handoff_dir_$(1))/$(1).gds $(handoff_dir_$(1))/$(1).lef $(HANDOFF)/$(1)/
+	cp $(call handoff_final,$(1)).v $(HANDOFF)/$(1)/$(1).v
+	$$(foreach pair,$(handoff_corners),cp $(handoff_dir_$(1))/$(1).$$(word 1,$$(subst :, ,$$(pair))).lib $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).lib &&) true
+	$$(foreach pair,$(handoff_corners),cp $(call handoff_final,$(1)).spef $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).spef &&) true
 endef
 $(foreach b,$(BLOCKS),$(foreach g,$(GRADES),$(eval $(call handoff_sdc_rule,$(b),func,$(g)))))
 $(foreach b,$(BLOCKS),$(eval $(call handoff_sdc_rule,$(b),shift,)))
