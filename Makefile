@@ -182,3 +182,4 @@ include scripts/proof.mk
 include tools/equiv.mk
 include ci.mk
 include eco/eco.mk
+include scripts/flat_compare.mk

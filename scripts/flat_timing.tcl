@@ -29,6 +29,49 @@ set clk_period [get_property [get_clocks clk] period]
 puts [format "  %s: %d copies of %s, clk %g ps, setup worst %.1f ps TNS %.1f ps, hold worst %.1f ps TNS %.1f ps" \
   $top [llength $copies] $block $clk_period $setup_worst $setup_tns $hold_worst $hold_tns]
 
+# worst setup and hold slack of every timed endpoint, for comparing two layouts
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  set path_limit 10000000
+  set lines {}
+  foreach {delay check worst} [list max setup $setup_worst min hold $hold_worst] {
+    set ends [find_timing_paths -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1]
+    if {[llength $ends] >= $path_limit} {
+      stop "$check: $path_limit paths or more, some endpoints may be missing"
+    }
+
+    # an endpoint in several path groups keeps its worst
+    set slacks [dict create]
+    foreach end $ends {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        stop "$check slack '$slack' at $pin"
+      }
+      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+        dict set slacks $pin $slack
+      }
+    }
+    if {![dict size $slacks]} {
+      stop "no $check endpoints"
+    }
+
+    # the dump must hold the design's worst, or it missed endpoints
+    set lowest [tcl::mathfunc::min {*}[dict values $slacks]]
+    if {abs($lowest - $worst) > 0.01} {
+      stop [format "%s endpoints read %.3f ps at worst, the design %.3f ps" $check $lowest $worst]
+    }
+    foreach pin [lsort [dict keys $slacks]] {
+      lappend lines [format "%s\t%s\t%.3f" $check $pin [dict get $slacks $pin]]
+    }
+    puts [format "  %s: %d %s endpoints written to %s" $top [dict size $slacks] $check $::env(FLAT_ENDPOINTS)]
+  }
+  file mkdir [file dirname $::env(FLAT_ENDPOINTS)]
+  set dump [open $::env(FLAT_ENDPOINTS) w]
+  puts $dump "check\tendpoint\tslack_ps"
+  puts $dump [join $lines \n]
+  close $dump
+}
+
 if {$setup_worst < 0 || $hold_worst < 0} {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
