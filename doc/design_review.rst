@@ -316,7 +316,7 @@ configurations (etb_eco, etb_eco_1300) or the project's check that shows each on
      - equiv and rtl of etb_eco and etb_eco_1300, and the EVENTS tests of +test=bist on
        the ECO's netlist in their gatesim check (runs etb_eco-signoff-1 and
        etb_eco_1300-signoff-1)
-     - see the runs
+     - passed
    * - E2
      - Stitching the new flop into a chain changes its successor's scan input, and the
        frozen logic item compares next-state functions with scan_en free, so it fails on
@@ -327,7 +327,7 @@ configurations (etb_eco, etb_eco_1300) or the project's check that shows each on
        and chain 39 grows from 43 to 44 flops.
      - frozen logic of etb_eco and etb_eco_1300, and make check-scan on the ECO's layout
        (run own-checks-eco-1)
-     - see the runs
+     - passed
    * - E3
      - An incremental route moves neighbouring wires and clock trunks, and the APB unit
        sits on the south edge beside the clk trunk. The 1.3 GHz margins (flat setup
@@ -342,7 +342,7 @@ configurations (etb_eco, etb_eco_1300) or the project's check that shows each on
      - frozen figures of etb_eco and etb_eco_1300 (cells_moved 0, cells_added 15,
        nets_rerouted 36), make check-flat-compare (run eco-flat-1), and the slack and
        clocks checks of etb_eco_1300
-     - see the runs
+     - passed
    * - E4
      - The testbench's power-up releases rst_n after apb_pready rises, so the synchronized
        core reset is still asserted for two or three apb_clk edges and CORE_RESET_SEEN
@@ -352,7 +352,7 @@ configurations (etb_eco, etb_eco_1300) or the project's check that shows each on
      - The interface states that the bit reads 1 after a power-up in which the core reset
        ends after the APB reset, and software clears it at boot.
      - +test=bist reads 1 after power-up, writes 0 and then 1 and reads 0
-     - see the runs
+     - passed
    * - E5
      - The released testbench already has the twelve runs that the bench allows, so the
        EVENTS tests cannot be new runs, and a separate bench does not count towards
@@ -361,4 +361,4 @@ configurations (etb_eco, etb_eco_1300) or the project's check that shows each on
      - The test patch adds the EVENTS tests to the bist, reset_core, reset_apb, reset_both
        and reset_sweep runs.
      - bench, coverage and mutants checks of etb_eco
-     - see the runs
+     - passed

@@ -532,7 +532,11 @@ The project's own timing of both levels flat, on the layout flow's extraction, i
 inside the top at 1.3 GHz than the sign-off command, which extracts the layout again. It
 reads +5.7 ps of setup at SS from u_builder.u_tans.arrive_index[2] to
 u_builder.u_tans.item_length[0][3] (run own-checks-4), a path that the sign-off run times at
-+25.0 ps (run etb_1300-signoff-1). The difference has not been traced.
++25.0 ps (run etb_1300-signoff-1), and release 1.2 reads both the same. Of the 19.3 ps,
+11.4 ps come from the flow's timer, which takes the three inputs of an OA332 gate that
+share one net as switching together, and 7.9 ps from the flow's extraction, which gives
+7.9% more capacitance than sign-off's on the same layout (run tans-gap-1). The chip's own
+timing on the hand-off views and SPEF sees the flow's extraction.
 
 
 Resets

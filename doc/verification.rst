@@ -110,6 +110,42 @@ Verilator on the RTL (one core).
        must read zero after power-up, because a CTRL register that powers up set may not
        start a test.
 
+Release 1.2's bench is the released one with eco/etb_tb.patch applied, and keeps the
+twelve runs. The patch adds the EVENTS tests to five of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - EVENTS tests
+   * - bist
+     - EVENTS reads 1 after power-up, a write of 0 leaves it set and a write of 1 clears
+       it. 0x010 reads without an error and refuses a write, 0x014 answers both, and
+       0x018 refuses both. BIST_REQ is held while a minimum core reset falls between two
+       polls of STATUS; 50 polls must see neither the reset nor a BIST run, and the
+       re-arm sequence of Colborne-ETB interface (section BIST) must then reach BIST_ACK.
+   * - reset_core
+     - The four mid-page resets land at a random beat of a 64-beat page, and the run
+       fails unless all four find their page open. 16 minimum resets at random phases
+       between two polls 70 ns apart must each set EVENTS, and the polls must miss at
+       least one. A clear completes at edges 1 to 4 after the reset leaves rise: up to
+       edge 2 the set wins, at edge 4 the clear takes effect.
+   * - reset_apb
+     - An APB reset alone clears EVENTS.
+   * - reset_both
+     - Both resets in all four orders of assertion and release, each starting with
+       EVENTS set, and a clear written while the core reset is held.
+   * - reset_sweep
+     - EVENTS is cleared at each point and read after the core and the APB reset, and
+       the request is re-armed after a core reset.
+
+The released check that 0x014 returns an error is the one row that the change makes
+different, and the patch removes it. On release 1.1's RTL the patched bench fails five
+runs at both periods, on 0x014's error and on the missed minimum reset. make
+sim-cases-eco runs reset_core on an ECO whose clear wins over the set, which must fail
+with "the set must win".
+
 BIST with faults
 ----------------
 
@@ -323,7 +359,9 @@ at 0.769 ns missed at 15 of 200 phases. The simulation has no capture window, so
 150 ps window allowed for setup and hold is checked by arithmetic only, and the test reads
 the synchronizer by a hierarchical reference, so it runs on the RTL alone. It does not
 show that software polling STATUS, which loads it every second apb_clk cycle, catches a
-16-edge reset. Both targets are in make ci.
+16-edge reset; that is the purpose of release 1.2's EVENTS register, whose tests in
+reset_core show the polls missing 11 of 16 such resets at 0.833 ns and 13 of 16 at
+0.769 ns while EVENTS records every one. Both targets are in make ci.
 
 Not checked
 ===========
@@ -338,7 +376,13 @@ fault in a macro, which Colborne-ETB specification (section Memory test) does no
 The macro checks sample enables once a cycle, at the falling clock edge, so a glitch
 within a cycle is not seen.
 
-At 0.769 ns the reset_core run's reset meant for partition 1's page falls after 8,000
-cycles in which that partition took no beat (the testbench prints a note), so at the
-1.3 GHz grade only three of the four partitions see a core reset in the middle of a page.
-At 0.833 ns all four do. The testbench is locked for the grade and keeps this gap.
+In release 1.1's bench the reset_core run's four mid-page resets found their page open
+only 2 of 4 times at 0.833 ns and 3 of 4 at 0.769 ns, because a reset fell on any beat
+taken and short pages had ended by the time it acted. Release 1.2's bench lands all four
+inside a page at both periods and fails otherwise. Its mid-page resets now come 80 to 470
+cycles apart in the bench's own 64-beat pages, earlier than the released ones, before the
+builder holds a page. The set-over-clear test in reset_core relies on a two-edge crossing
+of STATUS.CORE_RESET, and reset_both's clear during a held reset catches the fault either
+way. The EVENTS logic had no mutant in the sign-off draws of the ECO; four faults of it
+were planted by hand while the test patch was written and each failed a run, but they are
+not kept as cases beyond sim-cases-eco.

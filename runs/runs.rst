@@ -307,6 +307,24 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,004 um2
+   * - etb_eco-signoff-1
+     - etb
+     - ECO on release 1.1's top, sign-off at 1.2 GHz with --record, PASS
+     - +44.8 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 4,005 um2
+   * - etb_eco_1300-signoff-1
+     - etb
+     - ECO on release 1.1's top, sign-off at 1.3 GHz with --record, PASS
+     - +12.8 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 4,005 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -321,3 +339,9 @@ etb_1300-signoff-1 sign off the one layout of release 1.1 at both grades (record
 runs/grade-signoff-1.rst).
 Run clean-signoff-3 rebuilt release 1.1 (tag release-1.1) from a clean checkout and signed
 off all four configurations with byte-identical GDS (record runs/clean-signoff-3.rst).
+Runs etb_eco-signoff-1 and etb_eco_1300-signoff-1 sign off release 1.2, the core-reset
+event ECO on release 1.1's routed top, with 15 cells added, none moved and 36 nets
+rerouted (record runs/etb_eco-signoff-1.rst). Run eco-flat-1 compared flat timing of the
+release and the ECO endpoint by endpoint (record runs/eco-flat-1.rst), and run tans-gap-1
+found the cause of the flat check's 19 ps gap to sign-off on the tANS path (record
+runs/tans-gap-1.rst).

@@ -45,6 +45,52 @@ etb_1300,setup_slack_ns,0.012858
 etb_1300,synth_cells,19281
 etb_1300,timed_endpoints,21064
 etb_1300,wire_length_um,460891
+etb_eco,bench_build_canon_cycles,259
+etb_eco,bench_build_cycles,7379
+etb_eco,bench_build_package_merge_cycles,5004
+etb_eco,bench_build_sort_cycles,1830
+etb_eco,bench_build_tans_cycles,286
+etb_eco,bench_page_gap_cycles,263
+etb_eco,bench_power_window_end_ns,20396.4
+etb_eco,bench_power_window_start_ns,405.254
+etb_eco,bench_table_interval_cycles,7383
+etb_eco,bench_table_out_cycles,285
+etb_eco,cell_area_um2,4005.29
+etb_eco,core_area_um2,43464.7
+etb_eco,die_area_um2,44425.8
+etb_eco,excepted_endpoints,144
+etb_eco,exceptions,12
+etb_eco,hold_slack_ns,0.010228
+etb_eco,max_delays_ns,10.833
+etb_eco,period_ns,0.833
+etb_eco,power_mw,248.394
+etb_eco,setup_slack_ns,0.044829
+etb_eco,synth_cells,19270
+etb_eco,timed_endpoints,21068
+etb_eco,wire_length_um,461050
+etb_eco_1300,bench_build_canon_cycles,259
+etb_eco_1300,bench_build_cycles,7379
+etb_eco_1300,bench_build_package_merge_cycles,5004
+etb_eco_1300,bench_build_sort_cycles,1830
+etb_eco_1300,bench_build_tans_cycles,286
+etb_eco_1300,bench_page_gap_cycles,263
+etb_eco_1300,bench_power_window_end_ns,18834.7
+etb_eco_1300,bench_power_window_start_ns,379.501
+etb_eco_1300,bench_table_interval_cycles,7383
+etb_eco_1300,bench_table_out_cycles,285
+etb_eco_1300,cell_area_um2,4005.29
+etb_eco_1300,core_area_um2,43464.7
+etb_eco_1300,die_area_um2,44425.8
+etb_eco_1300,excepted_endpoints,144
+etb_eco_1300,exceptions,12
+etb_eco_1300,hold_slack_ns,0.010228
+etb_eco_1300,max_delays_ns,10.769
+etb_eco_1300,period_ns,0.769
+etb_eco_1300,power_mw,268.818
+etb_eco_1300,setup_slack_ns,0.012829
+etb_eco_1300,synth_cells,19270
+etb_eco_1300,timed_endpoints,21068
+etb_eco_1300,wire_length_um,461050
 etb_hist,bench_build_canon_cycles,259
 etb_hist,bench_build_cycles,7379
 etb_hist,bench_build_package_merge_cycles,5004
