@@ -155,7 +155,7 @@ bumps: signoff/etb.bumps.toml
 SIGNOFF ?= signoff
 
 signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds signoff/etb.bumps.toml \
-  $(BUILD)/etb_eco/etb.gds eco-sources
+  $(BUILD)/etb_eco/etb.gds $(BUILD)/etb_eco/1_synth.v eco-sources
 	@status=0; \
 	$(SIGNOFF) run signoff/etb_hist.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_hist_1300.toml || status=1; \
