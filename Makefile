@@ -89,6 +89,10 @@ $(call layout_stage,$(1),5_route,$(BUILD)/$(1)/4_cts.odb,)
 $(call layout_stage,$(1),6_finish,$(BUILD)/$(1)/5_route.odb,)
 $(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/6_finish.odb,flow/$(1)/eco.tcl $(wildcard flow/$(1)/port_clocks.tcl))
 
+# the final stage's DEF, netlist and parasitics come with its database
+$(BUILD)/$(1)/7_eco.def $(BUILD)/$(1)/7_eco.v $(BUILD)/$(1)/7_eco.spef: $(BUILD)/$(1)/7_eco.odb
+	@test -s $$@
+
 # the GDS from the final database, with the kit's cells and the hardened blocks' own GDS
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_eco.odb flow/lib/stream_gds.py $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).gds $(BUILD)/$(h)/$(h).lef)
 	@echo "$(1): gds"
