@@ -345,3 +345,6 @@ rerouted (record runs/etb_eco-signoff-1.rst). Run eco-flat-1 compared flat timin
 release and the ECO endpoint by endpoint (record runs/eco-flat-1.rst), and run tans-gap-1
 found the cause of the flat check's 19 ps gap to sign-off on the tANS path (record
 runs/tans-gap-1.rst).
+Run clean-signoff-4 rebuilt release 1.2 (tag release-1.2) from a clean checkout, signed off
+all six configurations and passed the project's checks on both layouts with byte-identical
+GDS, in 64 minutes (record runs/clean-signoff-4.rst).
