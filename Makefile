@@ -187,3 +187,4 @@ include tools/equiv.mk
 include ci.mk
 include eco/eco.mk
 include scripts/flat_compare.mk
+include spare/spare.mk
