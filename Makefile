@@ -188,3 +188,4 @@ include ci.mk
 include eco/eco.mk
 include scripts/flat_compare.mk
 include spare/spare.mk
+include spare/checks.mk

@@ -34,6 +34,7 @@ KIT_CELLS = $(CHECKS_OUT)/kit_cells.v
 
 # every threshold flavour, whatever the flow uses now, so that no cell goes unread
 check_libs = $(let VT_TAGS,R L SL,$(call kit_libs,$(1))) $(MACRO_LIBS)
+CHECK_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: own-checks own-checks-ci own-check-cases own-check-cases-ci \
   check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-ir check-partition-fit
@@ -129,10 +130,11 @@ check-flat-timing:
 	done; \
 	exit $$status
 
-# SLVT share of each level and of the whole block, once, since both grades sign off one layout
+# SLVT share of each level and of the whole block, once, since both grades sign off one
+# layout; the cell LEFs tell unused spare cells, which are also counted apart
 check-slvt:
 	@$(PYTHON) scripts/slvt_share.py --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v \
-	  --limit-pct $(SLVT_LIMIT_PCT) --grade $(GRADES_LABEL)
+	  --limit-pct $(SLVT_LIMIT_PCT) --grade $(GRADES_LABEL) --lef $(CHECK_LEFS)
 
 # standard-cell power of the idle and one-partition runs against full load, at TT, at each
 # grade with the testbench's clk at the grade's period

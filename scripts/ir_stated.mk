@@ -10,12 +10,13 @@ IR_STATED_POWER ?=
 
 IR_STATED_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-# the top's sign-off configuration, by name without its grade suffix
+# the top's and the partition's sign-off configurations, by name without the grade suffix
 IR_STATED_TOP ?= etb
+IR_STATED_PARTITION ?= etb_hist
 
 # $(1) folder under IR_STATED_OUT, $(2) further options; run in a loop that sets grade and suffix
 ir_stated = $(PYTHON) scripts/ir_stated.py --grade $$grade --top signoff/$(IR_STATED_TOP)$$suffix.toml \
-  --partition signoff/etb_hist$$suffix.toml --signoff-dir $(SIGNOFF_RUNS) \
+  --partition signoff/$(IR_STATED_PARTITION)$$suffix.toml --signoff-dir $(SIGNOFF_RUNS) \
   --lef $(IR_STATED_LEFS) --liberty $(firstword $(TYPICAL_LIBS)) --rc $(PLATFORM_DIR)/setRC.tcl --flow flow \
   --tcl scripts/ir_stated.tcl --openroad "$(IR_STATED_OPENROAD)" --out $(IR_STATED_OUT)/$$grade$(1) $(2)
 

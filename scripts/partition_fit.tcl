@@ -18,6 +18,63 @@ proc microns {value} {
   expr {double($value) / $::dbu}
 }
 
+# An unused spare is known by its connections: every input on a net that a tie cell
+# drives, and nothing on any output. A tie cell is a spare's when all that it drives are
+# inputs of unused spares.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unused_spare {inst} {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {$net eq "NULL" || ![tie_driven $net]} {
+        return 0
+      }
+    } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 0
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc spare_kind {inst} {
+  if {[unused_spare $inst]} {
+    return spares
+  }
+  if {![string match TIELO* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      if {![$load isInputSignal] || ![unused_spare [$load getInst]]} {
+        return ""
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads ? "ties" : ""}]
+}
+
 # utilization of the core by logic cells and macros, with fill, decap and taps aside
 if {$level eq "partition"} {
   set core [$block getCoreArea]
@@ -41,6 +98,22 @@ if {$level eq "partition"} {
   set target $::env(FIT_TARGET_PCT)
   set tolerance $::env(FIT_TOLERANCE_PCT)
   puts [format "  %s: %d cells and macros, %.1f of %.1f um2 of core" [$block getName] $cells $used $core_area]
+
+  # unused spare cells and their tie cells count in the utilization, and are stated apart
+  set spares 0
+  set ties 0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    set kind [spare_kind $inst]
+    if {$kind eq ""} continue
+    incr $kind
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  if {$spares || $ties} {
+    puts [format "  spares: %d unused spare cells and %d tie cells, %.1f um2; utilization %.2f%% with them, %.2f%% without" \
+      $spares $ties $spare_area $utilization [expr {100.0 * ($used - $spare_area) / $core_area}]]
+  }
   if {abs($utilization - $target) > $tolerance} {
     stop [format "utilization %.1f%%, target %g%% within %g points" $utilization $target $tolerance]
   }

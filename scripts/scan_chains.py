@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+import spare_groups  # noqa: E402
 
 PERIOD_NS = 10
 MARKER = [1, 1, 1]
@@ -28,14 +29,15 @@ def buffer_kind(cell):
 
 class Design:
 
-    def __init__(self, module, modules, block_chains):
+    def __init__(self, module, modules, block_chains, spares=frozenset()):
         self.loads = {}
         self.flops = set()
+        self.spare_flops = set()
         self.block_chains = block_chains
         for instance in module.instances.values():
             definition = modules.get(instance.cell)
-            if instance.cell.startswith("SDFH"):
-                self.flops.add(instance.name)
+            if spare_groups.FLOP.match(instance.cell):
+                (self.spare_flops if instance.name in spares else self.flops).add(instance.name)
             for pin, nets in instance.pins.items():
                 if instance.cell in block_chains and definition is not None:
                     names = definition.bits(pin)
@@ -121,8 +123,16 @@ def chain_count(module):
     return abs(msb - lsb) + 1
 
 
-def trace_module(module, modules, block_chains):
-    design = Design(module, modules, block_chains)
+# unused spares by their connections, apart from the chains; a used spare flop is a
+# functional flop and must be on one
+def unused_spares(module, modules, directions):
+    cells, pins, members = spare_groups.netlist_connections(module, modules)
+    unused, _, _ = spare_groups.find_spares(cells, pins, members, directions)
+    return unused
+
+
+def trace_module(module, modules, block_chains, directions):
+    design = Design(module, modules, block_chains, unused_spares(module, modules, directions))
     chains = []
     problems = []
     on_chains = set()
@@ -138,7 +148,7 @@ def trace_module(module, modules, block_chains):
     missing = design.flops - on_chains
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[0]}")
-    return chains, problems, len(design.flops)
+    return chains, problems, len(design.flops), len(design.spare_flops)
 
 
 # zeros, the marker, the chain's number and then 0011 from a phase of its own, so that
@@ -243,18 +253,23 @@ def main():
         fail(f"cannot read the netlist: {error}")
     if arguments.top not in modules:
         fail(f"no module {arguments.top} in {arguments.netlist}")
+    try:
+        directions = spare_groups.read_model_directions(arguments.cells)
+    except (spare_groups.ParseError, OSError) as error:
+        fail(f"cannot read the cell models: {error}")
 
     # chains of the hardened blocks first, then the level's own
     block_chains = {}
     problems = []
+    spares = {}
     for name, module in modules.items():
         if name == arguments.top or "scan_in" not in module.ranges:
             continue
-        chains, block_problems, flops = trace_module(module, modules, {})
+        chains, block_problems, flops, spares[name] = trace_module(module, modules, {}, directions)
         block_chains[name] = chains
         problems += [f"{name}: {problem}" for problem in block_problems]
     top = modules[arguments.top]
-    chains, top_problems, flops = trace_module(top, modules, block_chains)
+    chains, top_problems, flops, spares[arguments.top] = trace_module(top, modules, block_chains, directions)
     problems += top_problems
 
     longest = max(length for length, _ in chains)
@@ -293,7 +308,10 @@ def main():
             print(f"  {problem}")
         fail(f"{arguments.top}: {len(problems)} problems in {width} chains, first {problems[0]}")
     total = sum(length for length, _ in chains)
-    print(f"PASS scan: {arguments.top}: {width} chains shift {total} flops ({flops} of the level's own), longest {longest}")
+    apart = ""
+    if any(spares.values()):
+        apart = "; unused spare flops outside the chains: " + ", ".join(f"{name} {count}" for name, count in spares.items())
+    print(f"PASS scan: {arguments.top}: {width} chains shift {total} flops ({flops} of the level's own), longest {longest}{apart}")
 
 
 if __name__ == "__main__":

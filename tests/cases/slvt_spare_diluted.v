@@ -1,0 +1,22 @@
+module etb (a, y);
+ input a;
+ output y;
+ wire n1;
+ wire n2;
+ wire n3;
+ wire n4;
+ wire spare_etb_00_tie0;
+ wire spare_etb_00_tie1;
+ INVx2_ASAP7_75t_SL u_first (.A(a), .Y(n1));
+ INVx2_ASAP7_75t_R u_second (.A(n1), .Y(n2));
+ BUFx2_ASAP7_75t_R u_third (.A(n2), .Y(n3));
+ BUFx2_ASAP7_75t_L u_fourth (.A(n3), .Y(n4));
+ INVx2_ASAP7_75t_SL u_fifth (.A(n4), .Y(y));
+ TIELOx1_ASAP7_75t_R spare_etb_00_tielo0 (.L(spare_etb_00_tie0));
+ TIELOx1_ASAP7_75t_R spare_etb_00_tielo1 (.L(spare_etb_00_tie1));
+ SDFHx1_ASAP7_75t_R spare_etb_00_sdfh0 (.CLK(spare_etb_00_tie0), .D(spare_etb_00_tie0), .SE(spare_etb_00_tie0), .SI(spare_etb_00_tie0));
+ NAND2xp5_ASAP7_75t_R spare_etb_00_nand0 (.A(spare_etb_00_tie0), .B(spare_etb_00_tie0));
+ INVx1_ASAP7_75t_R spare_etb_00_inv0 (.A(spare_etb_00_tie1));
+ BUFx2_ASAP7_75t_R spare_etb_00_buf0 (.A(spare_etb_00_tie1));
+ FILLER_ASAP7_75t_R u_fill ();
+endmodule
