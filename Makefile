@@ -154,12 +154,15 @@ bumps: signoff/etb.bumps.toml
 
 # every level to GDS and its whole sign-off run at both grades, the partition first,
 # since the top's check of its levels reads the partition's run at the same grade, then
-# release 1.2's ECO on the top, then the project's own checks on release 1.1's layout and
-# on the ECO's. All of them go ahead, and the target fails if any does.
+# release 1.2's ECO on the top, then release 1.3's spare cells on both levels, then the
+# project's own checks on each release's layout. All of them go ahead, and the target
+# fails if any does.
 SIGNOFF ?= signoff
 
 signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds signoff/etb.bumps.toml \
-  $(BUILD)/etb_eco/etb.gds $(BUILD)/etb_eco/1_synth.v eco-sources
+  $(BUILD)/etb_eco/etb.gds $(BUILD)/etb_eco/1_synth.v eco-sources \
+  $(BUILD)/etb_hist_spare/etb_hist.gds $(foreach c,$(VIEW_CORNERS),$(BUILD)/etb_hist_spare/etb_hist.$(c).lib) \
+  $(BUILD)/etb_hist_spare/etb_hist.lef $(BUILD)/etb_spare/etb.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/etb_hist.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_hist_1300.toml || status=1; \
@@ -167,8 +170,13 @@ signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds s
 	$(SIGNOFF) run signoff/etb_1300.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_eco.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_eco_1300.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_hist_spare.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_hist_spare_1300.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_spare.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_spare_1300.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) own-checks-spare || status=1; \
 	exit $$status
 
 # the flow's part of continuous integration: the partition through global placement and its floorplan check

@@ -135,3 +135,93 @@ etb_hist_1300,setup_slack_ns,0.026421
 etb_hist_1300,synth_cells,7712
 etb_hist_1300,timed_endpoints,5916
 etb_hist_1300,wire_length_um,49071.9
+etb_hist_spare,bench_build_canon_cycles,259
+etb_hist_spare,bench_build_cycles,7379
+etb_hist_spare,bench_build_package_merge_cycles,5004
+etb_hist_spare,bench_build_sort_cycles,1830
+etb_hist_spare,bench_build_tans_cycles,286
+etb_hist_spare,bench_page_gap_cycles,263
+etb_hist_spare,bench_power_window_end_ns,20396.4
+etb_hist_spare,bench_power_window_start_ns,405.254
+etb_hist_spare,bench_table_interval_cycles,7383
+etb_hist_spare,bench_table_out_cycles,285
+etb_hist_spare,cell_area_um2,1090.9
+etb_hist_spare,core_area_um2,5567.93
+etb_hist_spare,die_area_um2,5897.32
+etb_hist_spare,excepted_endpoints,0
+etb_hist_spare,exceptions,4
+etb_hist_spare,hold_slack_ns,0.012048
+etb_hist_spare,period_ns,0.833
+etb_hist_spare,power_mw,46.6422
+etb_hist_spare,setup_slack_ns,0.058879
+etb_hist_spare,synth_cells,7712
+etb_hist_spare,timed_endpoints,5916
+etb_hist_spare,wire_length_um,49177.8
+etb_hist_spare_1300,bench_build_canon_cycles,259
+etb_hist_spare_1300,bench_build_cycles,7379
+etb_hist_spare_1300,bench_build_package_merge_cycles,5004
+etb_hist_spare_1300,bench_build_sort_cycles,1830
+etb_hist_spare_1300,bench_build_tans_cycles,286
+etb_hist_spare_1300,bench_page_gap_cycles,263
+etb_hist_spare_1300,bench_power_window_end_ns,18834.7
+etb_hist_spare_1300,bench_power_window_start_ns,379.501
+etb_hist_spare_1300,bench_table_interval_cycles,7383
+etb_hist_spare_1300,bench_table_out_cycles,285
+etb_hist_spare_1300,cell_area_um2,1090.9
+etb_hist_spare_1300,core_area_um2,5567.93
+etb_hist_spare_1300,die_area_um2,5897.32
+etb_hist_spare_1300,excepted_endpoints,0
+etb_hist_spare_1300,exceptions,4
+etb_hist_spare_1300,hold_slack_ns,0.012048
+etb_hist_spare_1300,period_ns,0.769
+etb_hist_spare_1300,power_mw,50.48
+etb_hist_spare_1300,setup_slack_ns,0.026878
+etb_hist_spare_1300,synth_cells,7712
+etb_hist_spare_1300,timed_endpoints,5916
+etb_hist_spare_1300,wire_length_um,49177.8
+etb_spare,bench_build_canon_cycles,259
+etb_spare,bench_build_cycles,7379
+etb_spare,bench_build_package_merge_cycles,5004
+etb_spare,bench_build_sort_cycles,1830
+etb_spare,bench_build_tans_cycles,286
+etb_spare,bench_page_gap_cycles,263
+etb_spare,bench_power_window_end_ns,20396.4
+etb_spare,bench_power_window_start_ns,405.254
+etb_spare,bench_table_interval_cycles,7383
+etb_spare,bench_table_out_cycles,285
+etb_spare,cell_area_um2,4077.66
+etb_spare,core_area_um2,43464.7
+etb_spare,die_area_um2,44425.8
+etb_spare,excepted_endpoints,144
+etb_spare,exceptions,12
+etb_spare,hold_slack_ns,0.010228
+etb_spare,max_delays_ns,10.833
+etb_spare,period_ns,0.833
+etb_spare,power_mw,248.398
+etb_spare,setup_slack_ns,0.045296
+etb_spare,synth_cells,19270
+etb_spare,timed_endpoints,21068
+etb_spare,wire_length_um,461695
+etb_spare_1300,bench_build_canon_cycles,259
+etb_spare_1300,bench_build_cycles,7379
+etb_spare_1300,bench_build_package_merge_cycles,5004
+etb_spare_1300,bench_build_sort_cycles,1830
+etb_spare_1300,bench_build_tans_cycles,286
+etb_spare_1300,bench_page_gap_cycles,263
+etb_spare_1300,bench_power_window_end_ns,18834.7
+etb_spare_1300,bench_power_window_start_ns,379.501
+etb_spare_1300,bench_table_interval_cycles,7383
+etb_spare_1300,bench_table_out_cycles,285
+etb_spare_1300,cell_area_um2,4077.66
+etb_spare_1300,core_area_um2,43464.7
+etb_spare_1300,die_area_um2,44425.8
+etb_spare_1300,excepted_endpoints,144
+etb_spare_1300,exceptions,12
+etb_spare_1300,hold_slack_ns,0.010228
+etb_spare_1300,max_delays_ns,10.769
+etb_spare_1300,period_ns,0.769
+etb_spare_1300,power_mw,268.821
+etb_spare_1300,setup_slack_ns,0.012887
+etb_spare_1300,synth_cells,19270
+etb_spare_1300,timed_endpoints,21068
+etb_spare_1300,wire_length_um,461695

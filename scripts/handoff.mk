@@ -7,14 +7,13 @@ include scripts/grades.mk
 # mode's once, since they take no grade.
 HANDOFF := $(BUILD)/handoff
 
-# the final database of each level: release 1.2's top is the ECO's, and the partition is
-# release 1.1's
-handoff_dir_etb_hist := $(BUILD)/etb_hist
-handoff_stage_etb_hist := 7_eco
-handoff_views_etb_hist := abstract-etb_hist
-handoff_dir_etb := $(BUILD)/etb_eco
-handoff_stage_etb := 8_event
-handoff_views_etb := abstract-etb_eco
+# the final database of each level: release 1.3's spare databases, the partition's on
+# release 1.1's and the top's on release 1.2's ECO
+handoff_dir_etb_hist := $(BUILD)/etb_hist_spare
+handoff_stage_etb_hist := 8_spare
+handoff_dir_etb := $(BUILD)/etb_spare
+handoff_stage_etb := 9_spare
+handoff_views = $(handoff_dir_$(1))/$(1).lef $(foreach c,$(VIEW_CORNERS),$(handoff_dir_$(1))/$(1).$(c).lib)
 handoff_final = $(handoff_dir_$(1))/$(handoff_stage_$(1))
 handoff_corners := slow:ss typical:tt fast:ff
 handoff_func_sdcs = $(foreach g,$(GRADES),$(HANDOFF)/$(1)/$(1)$(grade_suffix_$(g)).func.sdc)
@@ -35,8 +34,7 @@ $(HANDOFF)/$(1)/$(1)$(if $(3),$(grade_suffix_$(3))).$(2).sdc: constraints/$(1).$
 endef
 
 define handoff_rules
-handoff-$(1): $(handoff_dir_$(1))/$(1).gds $(handoff_views_$(1)) $(call handoff_final,$(1)).v $(call handoff_final,$(1)).spef $(call handoff_func_sdcs,$(1)) $(HANDOFF)/$(1)/$(1).shift.sdc
-	@test "$(1)" = etb || test "$$($(1)_VIEW_STAGE)" = 7_eco || { echo "handoff-$(1): the timing views come from $$($(1)_VIEW_STAGE), not 7_eco"; exit 1; }
+handoff-$(1): $(handoff_dir_$(1))/$(1).gds $(call handoff_views,$(1)) $(call handoff_final,$(1)).v $(call handoff_final,$(1)).spef $(call handoff_func_sdcs,$(1)) $(HANDOFF)/$(1)/$(1).shift.sdc
 	cp $(handoff_dir_$(1))/$(1).gds $(handoff_dir_$(1))/$(1).lef $(HANDOFF)/$(1)/
 	cp $(call handoff_final,$(1)).v $(HANDOFF)/$(1)/$(1).v
 	$$(foreach pair,$(handoff_corners),cp $(handoff_dir_$(1))/$(1).$$(word 1,$$(subst :, ,$$(pair))).lib $(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst :, ,$$(pair))).lib &&) true
