@@ -32,8 +32,11 @@ endef
 function-etb_hist:
 	$(call signoff_ci,signoff/etb_hist.toml,$(CI_SIGNOFF)/etb_hist.function,--only $(CI_FUNCTION))
 
+# Release 1.1's top differs from release 1.2's in the APB unit alone, whose patched copy
+# has coverage and mutants below, so CI runs release 1.1's bench without them; make
+# signoff still runs both in full.
 function-etb:
-	$(call signoff_ci,signoff/etb.toml,$(CI_SIGNOFF)/etb.function,--only $(CI_FUNCTION))
+	$(call signoff_ci,signoff/etb.toml,$(CI_SIGNOFF)/etb.function,--only lock$(comma)design$(comma)bench)
 
 # the testbench at the 1.3 GHz grade's period, its reset tests among them
 function-etb_1300:
@@ -79,12 +82,35 @@ ci-grade-designs-case:
 	@! cmp -s designs/etb_1300.json $(CASES_OUT)/etb_1300.json || { echo "FAIL case grade_design: tests/cases/grade_design_stale.sed changed nothing"; exit 1; }
 	@$(call expect_fail,$(PYTHON) scripts/grade_design.py designs/etb.json $(CASES_OUT)/etb_1300.json --check,grade_design,differs from designs/etb.json)
 
-ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco
+# release 1.3's configurations and design descriptions, which repeat the released ones,
+# and a stale description that the generator must refuse
+SPARE_CONFIGS := etb_hist_spare etb_hist_spare_1300 etb_spare etb_spare_1300
+.PHONY: ci-spare-designs ci-spare-designs-case
+ci-spare-designs:
+	@mkdir -p $(CI_SIGNOFF)
+	@$(PYTHON) scripts/spare_design.py --check
+	@for config in $(SPARE_CONFIGS); do \
+	  $(SIGNOFF) validate signoff/$$config.toml > $(CI_SIGNOFF)/$$config.validate.log 2>&1 \
+	    || { cat $(CI_SIGNOFF)/$$config.validate.log; echo "FAIL signoff/$$config.toml does not validate"; exit 1; }; \
+	  echo "PASS signoff/$$config.toml validates"; \
+	done
 
-# writes the ECO's and the 1.3 GHz design descriptions anew from the release's
-.PHONY: grade-designs
+ci-spare-designs-case:
+	@mkdir -p $(CASES_OUT)
+	@sed -f tests/cases/grade_design_stale.sed designs/etb_spare_1300.json > $(CASES_OUT)/etb_spare_1300.json
+	@! cmp -s designs/etb_spare_1300.json $(CASES_OUT)/etb_spare_1300.json || { echo "FAIL case spare_design: tests/cases/grade_design_stale.sed changed nothing"; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/spare_design.py --pair designs/etb_eco_1300.json $(CASES_OUT)/etb_spare_1300.json --check,spare_design,differs from designs/etb_eco_1300.json)
+
+ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco \
+  ci-spare-designs ci-spare-designs-case
+
+# writes the ECO's, the 1.3 GHz and the spare design descriptions anew from the release's
+.PHONY: grade-designs spare-designs
 grade-designs:
 	@$(PYTHON) scripts/eco_design.py designs/etb.json designs/etb_eco.json
 	@for design in $(GRADED_DESIGNS); do \
 	  $(PYTHON) scripts/grade_design.py designs/$$design.json designs/$${design}_1300.json || exit 1; \
 	done
+
+spare-designs: grade-designs
+	@$(PYTHON) scripts/spare_design.py
