@@ -472,6 +472,7 @@ def main():
     parser.add_argument("--list", help="file for the list of groups, unused and used spares, instead of the output")
     parser.add_argument("--table", help="RST table of the groups")
     parser.add_argument("--table-target", default="spare-tables", help="make target named in the table")
+    parser.add_argument("--table-only", action="store_true", help="write the table and judge no rule")
     arguments = parser.parse_args()
     if arguments.level:
         label = f"spare spacing {arguments.level}"
@@ -566,6 +567,8 @@ def main():
     if arguments.table:
         write_table(arguments.table, layout, groups, arguments.table_target)
         print(f"  {layout.design}: table of {counted(len(groups), 'group')} written to {arguments.table}")
+        if arguments.table_only:
+            return
 
     reach = f"{arguments.reach_um:.1f} um"
     if not whole:
