@@ -362,3 +362,85 @@ configurations (etb_eco, etb_eco_1300) or the project's check that shows each on
        and reset_sweep runs.
      - bench, coverage and mutants checks of etb_eco
      - passed
+
+
+Review of spare cells
+=====================
+
+The spare cells of release 1.3 (Colborne-ETB specification, section Spare cells) were
+reviewed against the requirements and the released design, by following a spare through
+each check of the sign-off command and a later metal-only change through its steps. Rows S1
+to S4 of this section name the check or run that shows each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - S1
+     - Twelve groups cannot meet the 20 um rule in the 68.256 by 86.40 um partition. On the
+       best 3 by 4 grid (pitches 22.75 and 21.60 um) the ingest register at (22.8, 85.5) um
+       is 21.2 and 21.3 um from its two nearest centres and the grid's worst point 22.2 um,
+       and a 4 by 3 grid is worse (22.9 um), all before any cell moves to a free site.
+       Twelve groups of 17 cells also come to 204 cells, over the 200 first planned as the
+       cells_added goal.
+     - serious
+     - About 20 groups a partition (a 4 by 5 grid leaves at most 17.2 um). The groups are
+       placed by the spare stage's planner at a reach of 18 um, the stage measures the rule
+       on the placed registers, and the group counts and the cells_added goals are the
+       stage's own.
+     - make check-spare-spacing on each level's spare layout (run own-checks-spare-1,
+       farthest register 18.68 um in the partition; at the top 85 band registers up to
+       36.23 um and the 37 north-strip registers up to 133.54 um), and the frozen
+       cells_added figure against its goal in each spare configuration (run
+       spare-signoff-1)
+     - closed in the partition, open at the top
+   * - S2
+     - A metal-only change uses spare_etb_05_sdfh0 as a new apb_clk flop, and the cell keeps
+       its name, because a rename shows in the frozen comparison as one cell removed and one
+       added. A script that takes spare_* as the spares then leaves the flop out of the scan
+       check, lists its group as whole, and leaves it under any constraint written for
+       unclocked spares.
+     - serious
+     - The name records only where a cell came from. Scripts find an unused spare by its
+       connections (every input on a spare tie net, no load on any output), and no
+       constraint selects spares by name.
+     - make check-scan, make check-spare-spacing and the group listing of
+       scripts/spare_groups.py on the metal-only trial's copy of the top, in which one
+       spare flop is used (run metal-trial-1)
+     - passed
+   * - S3
+     - One TIELOx1 a group drives 37 inputs (4 on each flop, 3 on the clock gate and 26 on
+       the gates), a net unlike any in the released design. The electrical check holds it to
+       whatever fanout, capacitance and slew limits Liberty and the constraints set, and
+       the one-group trial had left that check out.
+     - minor
+     - The trial runs the constrained and electrical checks too. Liberty gives TIELOx1 no
+       fanout or capacitance limit and a tie net has no transition, so the check applies
+       none. Each group has two tie cells of at most 19 inputs, counted in the
+       cells_added goals.
+     - the electrical and constrained items of the one-group trial (run spare-trial-1), and
+       the electrical check of etb_hist_spare, etb_hist_spare_1300, etb_spare and
+       etb_spare_1300 (run spare-signoff-1)
+     - passed
+   * - S4
+     - The top's hold baseline was taken from release 1.1 (+10.2 ps at FF), while the top
+       starts from release 1.2, whose flat hold at FF is +11.6 ps, so a loss of up to
+       1.4 ps would not show.
+     - minor
+     - The top is compared with release 1.2 and the partition with release 1.1, the
+       release from which each level starts.
+     - make check-flat-compare-spare on the top against release 1.2, endpoint by endpoint at
+       every corner and mode at both grades, and make check-hist-compare-spare on the
+       partition against release 1.1 (run spare-flat-1)
+     - passed
+
+The review also found these sound: 16 cells a group with its tie cells, the SLVT share
+falling to about 10.2%, the spares' area within the fill of a partition at 52%, no floating
+input, the clock gate's output held low, no spare a sink of the clock tree, the drop and the
+power ratios moved only by the spares' leakage, and ten sign-off configurations in all.

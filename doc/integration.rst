@@ -10,6 +10,13 @@ table-building top in a band along its south edge. It comes in two speed grades 
 layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200 channels (Colborne-ETB
 specification, section Speed grades).
 
+Release 1.3 is release 1.2 with groups of spare cells on both levels, for changes after
+tapeout that alter metal only (section Spare cells). Each partition holds 9
+groups and the top 34, placed on sites that fill or decap cells held, and only
+their tie nets are routed. No released cell moves and no other wire changes, and the pins,
+abstracts, outline and clock trees are release 1.2's. A figure below that names no run of
+release 1.3 is release 1.2's.
+
 Release 1.2 is release 1.1 with one functional ECO on the top, the EVENTS register
 (Colborne-ETB interface, section APB). Its top is release 1.1's layout with 15 cells added
 beside the APB unit and 36 nets routed, and its partition is release 1.1's, unchanged. Its
@@ -610,6 +617,10 @@ and 44 do not. The ECO's flop sits between u_apb.bist_req and u_apb.rst_logic_n,
 39 is one flop longer than in release 1.1 and no longer inverts, and test patterns written
 for release 1.1 do not apply to it.
 
+The unused spare flops of release 1.3 (section Spare cells) are outside the chains, which
+are therefore as in release 1.2. A change that uses a spare flop stitches it into a chain of
+its own clock domain, and that chain grows by one flop.
+
 
 BIST
 ====
@@ -820,12 +831,93 @@ at 50%, and the idle and one-partition figures have the bus idle. It is not meas
 own.
 
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a change after tapeout can be made in
+metal alone. A group holds two SDFHx1 scan flops, an ICGx1 clock gate, two each of INVx1,
+BUFx2, NAND2xp5 and NOR2xp33, and one each of AND2x2, OR2x2, AO22x1, OA22x2 and XOR2xp5,
+all RVT, with two TIELOx1 tie cells. Every input of an unused spare, clock pins included, is
+on one of its group's two tie nets, and its outputs are open, so it draws leakage only and
+is no sink of a clock tree. The spacing rule asks that every functional register of a
+level lie within 20 um (Manhattan) of the centre of a whole group of that level, a group
+none of whose spares is used. Every register of the partition does, up to 18.68 um. At
+the top, 122 of 4,559 registers do not: the 37 in the north strip, which holds no group,
+and 85 in the band's crowded columns, up to 36.23 um away (run own-checks-spare-1). A fix
+there takes a spare from farther away. Colborne-ETB specification, section Spare cells,
+gives the names, the spacing rule and where groups may stand.
+
+The tables below give the location and contents of every group. They are generated from the
+spare databases by scripts/spare_groups.py --table and are regenerated rather than edited.
+The partition's groups are given in its own coordinates and are the same in u_hist0 to
+u_hist3. In the top they lie at those coordinates plus the partition's origin (Colborne-ETB
+specification, section Outline).
+
+Partition groups
+----------------
+
+.. include:: spare_groups_etb_hist.rst
+
+Top groups
+----------
+
+.. include:: spare_groups_etb.rst
+
+Metal-only changes
+------------------
+
+A change that uses spares keeps every cell and every fill cell where it is, and alters only
+wires and vias. A change in the partition applies to all four copies, since they share one
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Run scripts/spare_groups.py on the database to change, take the whole group nearest
+       the logic to change, and choose in it an unused spare of the kind needed. An unused
+       spare is found by its connections (every input on a spare tie net, no load on any
+       output), never by its name.
+   * - 2
+     - Disconnect the inputs that the function needs from the tie net and connect them to
+       their nets. A flop's CLK goes to a leaf of its clock, its SE to the scan enable of the
+       flops around it, and its SI into a chain of the same clock domain between two flops,
+       whose successor's scan input then takes the new flop's QN. Inputs that the function
+       does not need stay on the tie net.
+   * - 3
+     - Connect the spare's output to its loads. The spare keeps its name.
+   * - 4
+     - Route only the touched nets: the new nets, the nets that gained or lost a pin, and
+       the tie nets that lost inputs. Every other net is held as the spare stage holds it,
+       detached and standing as special wiring while the router runs and put back unchanged
+       afterwards, and a DRC check with the held wires back must find nothing. The spare
+       stage left two clear M2 tracks over every spare input for the landing.
+   * - 5
+     - Sign the change off in a new configuration for each changed level and each grade.
+       Its [frozen] table starts from the database before the change, keeps base_layers
+       (the same cells in the same places, fill included) and names each changed cell in
+       its exceptions with its reason.
+   * - 6
+     - Run the scan check, the spacing check and the group listing again. The used spare is
+       then a functional cell to the scan check, and its group no longer counts as whole.
+       Then run the whole sign-off at both grades.
+
+The steps were tried on a copy of the top's spare database, in which a spare flop was put on
+an apb_clk leaf and into the APB chain, fed by spare gates (run metal-trial-1). The trial is
+not part of any release.
+
+
 Hand-off views
 ==============
 
-``make handoff`` writes the views of each level from its final database (the core-reset
-event ECO's for etb, release 1.1's for etb_hist) into
-build/handoff/etb/ and build/handoff/etb_hist/, with NAME standing for etb or etb_hist. For the chip's own
+``make handoff`` writes the views of each level from its final database, release 1.3's
+spare databases (build/etb_spare/9_spare for etb, build/etb_hist_spare/8_spare for
+etb_hist), into
+build/handoff/etb/ and build/handoff/etb_hist/, with NAME standing for etb or etb_hist. The netlists, GDS and
+parasitics hold the spare and tie cells, which carry no logic. For the chip's own
 timing the etb views are enough. For a flat run across the hierarchy, the etb_hist netlist
 and parasitics are read for each of u_hist0 to u_hist3.
 
@@ -888,22 +980,31 @@ Releases
    :widths: 12 16 72
 
    * - Release
-     - Tag
+     - Commit
      - Contents
    * - 1.0
-     - release-1.0
+     - 722bac1
      - Both levels laid out at 0.833 ns and signed off at 1.2 GHz.
    * - 1.1
-     - release-1.1
+     - 2284b24
      - One layout implemented at 0.769 ns and signed off at 1.2 GHz and 1.3 GHz.
    * - 1.2
-     - release-1.2
+     - 8700e8b
      - Release 1.1 with the core-reset event ECO on the top, signed off at both grades.
+   * - 1.3
+     - the commit of run clean-signoff-5
+     - Release 1.2 with spare-cell groups on both levels.
 
-Each release is built from its own tag: ``git checkout release-1.1`` (or release-1.0) in a
-clean clone and ``make signoff`` rebuild that release's layouts from its committed files and
-run its sign-off. The checkout of release 1.2 holds release 1.1's RTL, constraints and layout
-scripts unchanged, so ``make gds-etb`` there still builds release 1.1's top, and
+Each release is built from its own commit: ``git checkout 2284b24`` for release 1.1 (or
+722bac1 for release 1.0) in a clean clone and ``make signoff`` rebuild that release's
+layouts from its committed files and run its sign-off. The checkout of release 1.2
+(``git checkout 8700e8b``) holds release 1.1's RTL, constraints and layout scripts
+unchanged, so ``make gds-etb`` there still builds release 1.1's top, and
 ``make gds-etb_eco`` builds release 1.2's on top of it. The hand-off views of release 1.2
 differ from release 1.1's only in the top's GDS, netlist, parasitics and timing views. The
 abstract and the pins are the same.
+
+The checkout of release 1.3 (the commit that run clean-signoff-5 names) holds releases 1.1 and
+1.2 unchanged, and ``make spare-etb_hist`` and ``make spare-etb`` build its spare databases
+on top of them. There ``make signoff`` builds releases 1.1, 1.2 and 1.3 and runs all ten
+configurations (run clean-signoff-5).

@@ -1178,6 +1178,13 @@ clock domains. The chains are stitched by location after the first global placem
 until then the RTL ties scan_out to 0. In shift mode every clock gate is open through its test
 enable and the reset synchronizers are bypassed.
 
+Every functional flip-flop stays in its chain. The spare flops of release 1.3 (section Spare
+cells) are scan flops too, but an unused spare flop is outside the chains, with D, SI, SE and
+CLK tied low and QN open. A change that uses a spare flop also stitches it into a chain of its
+own clock domain. From then on it is a functional flop, and the scan check, which tells an
+unused spare by its connections and never by its name, requires it in a chain like every
+other.
+
 All 40 macros have memory BIST (March C-), run through APB as described in Colborne-ETB
 interface. Each macro has its own fail bit.
 
@@ -1287,6 +1294,247 @@ moves, and the wire is put back unchanged afterwards. In a first trial without t
 router moved 13 neighbouring nets, a clk leaf among them. A DRC check
 with the held wires back must find nothing. Fill, extraction and the GDS follow.
 
+Spare cells
+===========
+
+Release 1.3 adds groups of spare cells to both levels, so that a fix of about the size of
+release 1.2's (section Core-reset event) can be made after tapeout in metal alone. A spare
+holds no function until a change connects it. No logic, port, pin, clock or wire of the
+released layout changes, and no released cell moves.
+
+Group
+-----
+
+Every group holds the 16 cells below, all RVT, with 37 inputs, and two TIELOx1 tie cells,
+18 cells in all. SDFHx1 is the design's own scan flop. The cells take 7.56 um of row and the
+tie cells 0.32 um more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - Kind
+     - Cell
+     - Cells
+     - Inputs
+   * - sdfh
+     - SDFHx1
+     - 2
+     - D, SI, SE, CLK
+   * - icg
+     - ICGx1
+     - 1
+     - ENA, SE, CLK
+   * - inv
+     - INVx1
+     - 2
+     - A
+   * - buf
+     - BUFx2
+     - 2
+     - A
+   * - nand
+     - NAND2xp5
+     - 2
+     - A, B
+   * - nor
+     - NOR2xp33
+     - 2
+     - A, B
+   * - and
+     - AND2x2
+     - 1
+     - A, B
+   * - or
+     - OR2x2
+     - 1
+     - A, B
+   * - ao
+     - AO22x1
+     - 1
+     - A1, A2, B1, B2
+   * - oa
+     - OA22x2
+     - 1
+     - A1, A2, B1, B2
+   * - xor
+     - XOR2xp5
+     - 1
+     - A, B
+   * - tielo
+     - TIELOx1
+     - 2
+     - none, output L
+
+Every input of a spare, the clock pins of the flops and of the clock gate included, is on a
+tie net of its own group, and every output is open. A spare therefore draws leakage only,
+the clock gate's output stays low, and no spare register is a sink of either clock tree. The
+inputs are taken in order along the rows and split over the two tie nets, 19 on the first
+and 18 on the second, and each tie cell is placed nearest the mean position of the cells
+that it drives. Liberty gives TIELOx1 no fanout or capacitance limit and a tie net has no
+transition, so the sign-off command's electrical check applies no limit to these nets. The
+second tie cell keeps each tie net to half a group.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Object
+     - Name
+     - Example
+   * - spare cell
+     - spare_<level>_<group>_<kind><n>
+     - spare_etb_hist_03_nand1
+   * - tie cell
+     - spare_<level>_<group>_tielo<n>
+     - spare_etb_07_tielo0
+   * - tie net
+     - spare_<level>_<group>_tie<n>
+     - spare_etb_07_tie0
+
+<level> is etb_hist or etb, <group> is the group's number in two digits from 00, and <n>
+counts the cells of one kind in the group from 0. A spare keeps its name when a change uses
+it, because the frozen comparison of the sign-off command reads a renamed cell as one
+removed and one added. The name thus tells only where a cell came from. A cell whose
+inputs are all on spare tie nets and whose outputs drive no load is an unused spare. Scripts
+find unused spares by these connections, never by name, and no constraint selects spares
+by name. A group is whole while none of its spare cells is used.
+
+Spacing rule
+------------
+
+Every functional register of a level must lie within 20 um of a whole group of the same
+level. The distance is Manhattan, from the register's centre to the group's centre, which
+is the centre of the bounding box of the group's cells. A functional register is any
+flip-flop of the level other than an unused spare, so a group of which a change has used a
+cell no longer counts.
+
+On a grid of group centres, no point lies farther from a centre than half the sum of the
+two pitches. Over the partition's 68.256 by 86.40 um, a 3 by 4 grid (pitches 22.75 and
+21.60 um) leaves an ingest register at (22.8, 85.5) um 21.2 and 21.3 um from its two nearest
+centres, and its worst point 22.2 um, before any cell moves to a free site. A 4 by 5 grid
+leaves at most 17.2 um, so a partition needs about 20 groups.
+
+The groups are placed where the registers are. The planner (spare/plan_groups.py) takes
+candidate centres on a 1 um grid where at least the group's 7.56 um of free row lies within
+8 um across and 3 um up or down. It then picks, one at a time, the candidate that reaches
+the most registers not yet reached. It plans at a reach of 18 um, 2 um inside the rule,
+because placing the cells on free sites moves a group's centre off its planned point. The
+stage places each pick, keeps it only if its cells lie within 30 um (width plus height of
+their bounding box) and it brings a register within 20 um that no kept group reached, and
+plans again for the registers left out of reach, three rounds at most. The number of groups
+is the number kept.
+
+The partition meets the rule. The top does not, for two reasons. Its north strip holds 37
+stage and canonical-code registers of the builder, 86 um above the band where its groups
+may sit. In the band, 85 registers of the row-bus stages and the builder, in the columns
+between the list macros and above them, have too few free sites near them for a group: the
+free sites within 18 um of u_rowbus registers at (155.4, 52.5) um add up to 1.7 um of row.
+Both are listed open with the runs that measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 10 30 18
+
+   * - Level
+     - Groups
+     - Cells (spare and tie)
+     - Tie nets
+     - Farthest register from a whole group
+     - Run
+   * - etb_hist, each copy
+     - 9
+     - 162
+     - 18
+     - 18.68 um, every register within 20 um
+     - spare-stage-1
+   * - etb
+     - 34
+     - 612
+     - 68
+     - 36.23 um in the band (85 registers beyond 20 um); 133.54 um in the north strip
+       (37 registers)
+     - spare-stage-1
+
+Spare cells are counted apart from the design's cells in every size figure and are not part
+of the planned size of either level. The block holds 1,260 spare and tie cells, 1.9% of its
+65,993 design cells.
+
+Placement and routing
+---------------------
+
+A spare takes only sites that fill or decap cells held in a standard-cell row, so no cell of
+the release moves. Halos, placement blockages, the channels and the north strip hold no
+spare, and the top's groups stand in the band (y below 56.16 um). Each cell of a group goes
+to the free sites nearest the group's centre, widest cell first. Spares abut their
+neighbours, since the free runs of the top's band are short. A site is taken only where the
+cell's own M1 and M2 shapes keep 0.036 um from other nets' wires and each of its input pins
+has two clear M2 tracks over it, which a later change needs to land on the pin. The fill
+under the new cells is removed, and the rows are filled again after routing.
+
+Only the tie nets are routed. Every other net is held as in the ECO stage of release 1.2.
+While the router runs, its wire is detached and its shapes stand as special wiring, and the
+wire is put back unchanged afterwards. Where a route pass leaves a violation against a held
+wire, the spare at that place moves to the next free site nearest its group's centre and
+its tie net is routed again (one ICGx1 of the top moved so). A DRC check with the held wires
+back must find nothing.
+
+Implementation
+--------------
+
+The stage (spare/spare_cells.tcl, make spare-etb_hist and make spare-etb) starts from
+release 1.1's final partition database (build/etb_hist/7_eco.odb) and from release 1.2's
+top (build/etb_eco/8_event.odb), and writes each level's spare database, GDS and timing
+views into build/etb_hist_spare and build/etb_spare. The top's spare layout and sign-off
+take the partition's spare GDS and timing views. The partition's abstract (outline, pins and
+blockages) is unchanged from release 1.1.
+
+Four configurations sign release 1.3 off, each with its level's limits at its grade. Each has
+a [frozen] table whose start is its level's released final database and which keeps ports,
+pins, pin order, outline, placement, logic and the clock tree, with spare_* as the one
+exception and its reason. Its goals are that no cell moves, that no more cells are added
+than the stage placed and that no more nets are rerouted than the stage made tie nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 18 18
+
+   * - Configuration
+     - Level and grade
+     - Limits
+     - cells_added at most
+     - nets_rerouted at most
+   * - etb_hist_spare
+     - etb_hist, 1.2 GHz
+     - etb_hist
+     - 162
+     - 18
+   * - etb_hist_spare_1300
+     - etb_hist, 1.3 GHz
+     - etb_hist_1300
+     - 162
+     - 18
+   * - etb_spare
+     - etb, 1.2 GHz
+     - etb
+     - 612
+     - 68
+   * - etb_spare_1300
+     - etb, 1.3 GHz
+     - etb_1300
+     - 612
+     - 68
+
+The top's timing is compared with release 1.2's and the partition's with release 1.1's,
+since each level starts from that release. Release 1.2's top reads +43.2 ps of flat setup at
+0.833 ns, +5.7 ps at 0.769 ns and +11.6 ps of flat hold at FF (run own-checks-eco-1), and
+release 1.1's partition +26.4 ps of setup at 0.769 ns and +11.4 ps of hold at FF in sign-off
+(runs etb_hist_1300-signoff-1 and etb_hist-signoff-9). The steps of a change that uses a
+spare are given in Colborne-ETB integration notes, section Spare cells.
+
 Changes from the architecture plan
 ==================================
 
@@ -1314,3 +1562,12 @@ This specification departs from the Colborne-ETB architecture plan in these poin
   build_cycles) against the plan's 7,274.
 * Package-merge items are 32 bits wide, where the plan gave 22 bits as an estimate of the
   loop's width, so the code lengths are exact for every 27-bit page total.
+* Each spare group has two tie cells of at most 19 inputs, where the plan split a group's 37
+  inputs over tie cells only as far as the electrical check's limits required. Liberty sets
+  no such limit for TIELOx1, so one tie cell would pass that check, but its net would reach
+  every cell of the group. A group is therefore 18 cells, not 17.
+* A partition holds 9 spare groups and the top 34, where the plan estimated about 20 and
+  24. The planner places groups where the registers are, and the partition's registers
+  cluster along its lanes and reduction tree, while the top's band needs more groups in its
+  short free runs. The top's 37 north-strip registers and 85 of its band registers stay
+  beyond 20 um of a group (section Spare cells).

@@ -363,6 +363,115 @@ show that software polling STATUS, which loads it every second apb_clk cycle, ca
 reset_core show the polls missing 11 of 16 such resets at 0.833 ns and 13 of 16 at
 0.769 ns while EVENTS records every one. Both targets are in make ci.
 
+Spare cells
+===========
+
+Release 1.3 adds spare cells and no logic (Colborne-ETB specification, section Spare
+cells). Its four configurations take the design descriptions of the released ones unchanged
+(scripts/spare_design.py), so the testbench runs of each level are those of its release, on
+the spare netlists in the gate-level check. The checks below cover what the spares change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Check
+     - Content
+     - Run
+   * - ``make check-spare-spacing``
+     - Every functional register of each spare layout within 20 um of a whole group. The bad
+       case, a copy of a spare database with one group removed, must fail.
+     - own-checks-spare-1
+   * - ``make check-scan``
+     - Every chain of the spare netlists traced, with every functional flop in a chain and
+       every unused spare flop outside all of them.
+     - own-checks-spare-1
+   * - ``make check-flat-compare-spare``, ``make check-hist-compare-spare``
+     - Flat timing of the top compared endpoint by endpoint with release 1.2 at every
+       corner and mode at both grades, and the partition alone with release 1.1, its port
+       budgets counted from the release's reference register. The bad case, the partition
+       at a 500 ps clock, must fail.
+     - spare-flat-1
+   * - ``make spare-trial``
+     - One group at each level on copies, through the sign-off checks that see a spare.
+     - spare-trial-1
+   * - ``make metal-trial``
+     - A spare flop and spare gates connected on a copy of the top's spare database, in
+       metal alone.
+     - metal-trial-1
+
+The spacing check finds the unused spares by their connections, every input on a spare tie
+net and no load on any output, and takes a group as whole while none of its spares is
+used. It measures from each register's centre to the centre of the bounding box of each
+whole group's cells, Manhattan, and reports the farthest register of each level, which is
+18.68 um in the partition. At the top it fails on 122 registers: 85 in the band, up to
+36.23 um from a group, where the free sites near them hold no group, and the 37 registers
+of the north strip, where no group may sit (run own-checks-spare-1). The check stays in as
+a listed miss. The spare stage measures the same rule on its own placement and reports
+the registers beyond 20 um.
+
+The scan check tells an unused spare flop by the same connections, never by its name. It
+fails on an unused spare flop in a chain and on a functional flop outside every chain.
+The chains must hold the same flops as release 1.2's (8,103 in 40 chains, run
+own-checks-eco-1).
+
+The flat comparison keeps release 1.2's rule (run eco-flat-1), under which a loss of more
+than 5 ps counts only where less than 50 ps are left. The top's baseline is release 1.2,
+from which it starts, and the partition's release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Before
+     - Release 1.3
+     - Run
+   * - top, flat setup at SS, 0.833 ns
+     - +43.2 ps
+     - +43.3 ps
+     - spare-flat-1
+   * - top, flat setup at SS, 0.769 ns
+     - +5.7 ps
+     - +5.3 ps
+     - spare-flat-1
+   * - top, flat hold at FF
+     - +11.6 ps
+     - +11.6 ps
+     - spare-flat-1
+   * - partition, setup at SS, 0.769 ns
+     - +26.4 ps
+     - +26.4 ps
+     - spare-flat-1
+   * - partition, hold at FF
+     - +11.3 ps
+     - +11.3 ps
+     - spare-flat-1
+
+Both sides of each row were timed in the same run. The top's figures before agree with run
+own-checks-eco-1. The partition is timed alone with its own port budgets, counted in both
+layouts from the release's reference register, since a change of 0.1 ps in the clock
+arrivals moved the reference and, in the comparison's first form, cost scan_out[4] and
+scan_out[5] 14.8 ps of budget at FF with no path changed. Sign-off reads the spare
+partition at +26.9 ps of setup at 0.769 ns and +12.0 ps of hold at FF (runs
+etb_hist_spare_1300-signoff-1 and etb_hist_spare-signoff-1), against release 1.1's +26.4
+and +11.4 ps.
+
+The one-group trial (``make spare-trial``) places a single group at each level on copies
+of the start databases in build/spare_trial, and writes configurations that point the spare
+ones at the copies. The checks that see a spare (frozen, equiv, rtl, slack, constrained,
+electrical, clocks, lvs, drc and gatesim) run on them before the groups are placed in full,
+to show how each treats a register with no clock, tied inputs and open outputs, and how the
+electrical check treats a tie net of 19 inputs. The spacing rule is not applied to the
+trial, which has one group.
+
+The metal-only trial follows the steps of Colborne-ETB integration notes (section Spare
+cells) on a copy of the top's spare database. A spare flop goes on an apb_clk leaf and into
+the APB chain, fed by spare gates, and the copy must pass the frozen check with base_layers
+kept, and DRC. The scan check must then count the used flop as functional, and the spacing
+check and the group listing must no longer count its group as whole. The trial is not
+released.
+
 Not checked
 ===========
 
@@ -386,3 +495,6 @@ of STATUS.CORE_RESET, and reset_both's clear during a held reset catches the fau
 way. The EVENTS logic had no mutant in the sign-off draws of the ECO; four faults of it
 were planted by hand while the test patch was written and each failed a run, but they are
 not kept as cases beyond sim-cases-eco.
+
+No testbench run exercises a spare cell, because every input of an unused spare is tied
+low. A spare's function is first simulated in the change that uses it.

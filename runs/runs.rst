@@ -325,6 +325,51 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,005 um2
+   * - spare-trial-1
+     - both
+     - one spare group a level on copies, ten checks, PARTIAL with all ten passing
+     - +58.4, +45.2 ps
+     - 0
+     - +11.4, +10.2 ps
+     - 0
+     - 0
+     - not computed (--only)
+   * - etb_hist_spare-signoff-1
+     - etb_hist
+     - 9 spare groups on release 1.1's partition, sign-off at 1.2 GHz with --record, PASS
+     - +58.9 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - 0
+     - 1,091 um2
+   * - etb_hist_spare_1300-signoff-1
+     - etb_hist
+     - the same at 1.3 GHz with --record, PASS
+     - +26.9 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - 0
+     - 1,091 um2
+   * - etb_spare-signoff-1
+     - etb
+     - 34 spare groups on release 1.2's top, sign-off at 1.2 GHz with --record, PASS
+     - +45.3 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 4,078 um2
+   * - etb_spare_1300-signoff-1
+     - etb
+     - the same at 1.3 GHz with --record, PASS
+     - +12.9 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 4,078 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -348,3 +393,11 @@ runs/tans-gap-1.rst).
 Run clean-signoff-4 rebuilt release 1.2 (tag release-1.2) from a clean checkout, signed off
 all six configurations and passed the project's checks on both layouts with byte-identical
 GDS, in 64 minutes (record runs/clean-signoff-4.rst).
+Run spare-trial-1 tried one spare group at each level through the ten checks that see a
+spare (record runs/spare-trial-1.rst), and run spare-stage-1 placed the groups in full
+(record runs/spare-stage-1.rst). Runs etb_hist_spare-signoff-1, etb_hist_spare_1300-signoff-1,
+etb_spare-signoff-1 and etb_spare_1300-signoff-1 sign off release 1.3 (record
+runs/spare-signoff-1.rst). Run spare-flat-1 compared flat timing with release 1.2 and the
+partition alone with release 1.1 (record runs/spare-flat-1.rst), run own-checks-spare-1 ran
+the project's checks on the spare layouts (record runs/own-checks-spare-1.rst), and run
+metal-trial-1 made a metal-only change on a copy of the top (record runs/metal-trial-1.rst).

@@ -236,7 +236,8 @@ ci: own-checks-ci
 include scripts/views.mk
 include scripts/bist.mk
 
-# the layout pictures committed in runs/, from the final databases and the top's placement
+# the layout pictures committed in runs/, from the final databases and the top's placement,
+# and the top's spare groups on its macros
 IMAGE_OPENROAD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
 image_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(KIT_LEF)/$(m).lef) $(foreach h,$($(1)_HARD),$(BUILD)/$(h)/$(h).lef)
 
@@ -248,4 +249,7 @@ pictures:
 	  IMAGE_PNG=runs/etb.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(BUILD)/etb/image.log 2>&1
 	@IMAGE_KIND=grid IMAGE_LEFS="$(call image_lefs,etb)" IMAGE_DEF=$(BUILD)/etb/3_place.def IMAGE_WIDTH=1000 \
 	  IMAGE_PNG=runs/etb_grid.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(BUILD)/etb/image_grid.log 2>&1
-	@ls -l runs/etb_hist.png runs/etb.png runs/etb_grid.png
+	@$(PYTHON) scripts/spare_picture_def.py --def $(BUILD)/etb_spare/9_spare.def --keep fakeram etb_hist --out $(BUILD)/etb_spare/picture.def
+	@IMAGE_KIND=spare IMAGE_LEFS="$(call image_lefs,etb)" IMAGE_DEF=$(BUILD)/etb_spare/picture.def IMAGE_WIDTH=2400 \
+	  IMAGE_PNG=runs/etb_spare.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(BUILD)/etb_spare/image.log 2>&1
+	@ls -l runs/etb_hist.png runs/etb.png runs/etb_grid.png runs/etb_spare.png
