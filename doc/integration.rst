@@ -992,7 +992,7 @@ Releases
      - 8700e8b
      - Release 1.1 with the core-reset event ECO on the top, signed off at both grades.
    * - 1.3
-     - the commit of run clean-signoff-5
+     - 4819e8a
      - Release 1.2 with spare-cell groups on both levels.
 
 Each release is built from its own commit: ``git checkout 2284b24`` for release 1.1 (or
@@ -1004,7 +1004,7 @@ unchanged, so ``make gds-etb`` there still builds release 1.1's top, and
 differ from release 1.1's only in the top's GDS, netlist, parasitics and timing views. The
 abstract and the pins are the same.
 
-The checkout of release 1.3 (the commit that run clean-signoff-5 names) holds releases 1.1 and
+The checkout of release 1.3 (``git checkout 4819e8a``) holds releases 1.1 and
 1.2 unchanged, and ``make spare-etb_hist`` and ``make spare-etb`` build its spare databases
 on top of them. There ``make signoff`` builds releases 1.1, 1.2 and 1.3 and runs all ten
 configurations (run clean-signoff-5).

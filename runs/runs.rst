@@ -401,3 +401,7 @@ runs/spare-signoff-1.rst). Run spare-flat-1 compared flat timing with release 1.
 partition alone with release 1.1 (record runs/spare-flat-1.rst), run own-checks-spare-1 ran
 the project's checks on the spare layouts (record runs/own-checks-spare-1.rst), and run
 metal-trial-1 made a metal-only change on a copy of the top (record runs/metal-trial-1.rst).
+Run clean-signoff-5 rebuilt releases 1.1, 1.2 and 1.3 (commit 4819e8a) from a clean
+checkout, signed off all ten configurations and ran the project's checks on the three
+layouts with byte-identical GDS, in 121 minutes; only the top's spacing rule failed, as
+listed (record runs/clean-signoff-5.rst).
