@@ -97,6 +97,10 @@ FLAT_SDC_SHIFT ?= constraints/etb.shift.sdc
 # a folder here makes each run also write its endpoints' slacks there
 FLAT_ENDPOINTS_DIR ?=
 
+# a folder of an earlier run here makes each run take that run's reference registers, so
+# that two layouts' port endpoints count from the same register
+FLAT_PINNED_REFERENCES ?=
+
 # the port budgets count from the register that a run of the top on the partition's
 # views takes as the mean arrival, as sign-off does, and not from the mean of all
 # registers once the partitions are read flat, which stood 33 ps earlier at SS
@@ -119,7 +123,8 @@ check-flat-timing:
 	        || { echo "FAIL flat timing $$label $$corner $$mode: no reference register (see $$out.reference.log)"; status=1; continue; }; \
 	      env $$setting FLAT_GRADE=$$label FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=etb FLAT_BLOCK=etb_hist \
 	        FLAT_LIBS="$$libs" FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" FLAT_SPEF="$(FLAT_SPEF)" \
-	        FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" FLAT_REFERENCE=$$out/reference.tsv FLAT_OUT=$$out FLAT_SDC=$$sdc \
+	        FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" FLAT_REFERENCE=$(if $(FLAT_PINNED_REFERENCES),$(FLAT_PINNED_REFERENCES)/$$name/reference.tsv,$$out/reference.tsv) \
+	        FLAT_OUT=$$out FLAT_SDC=$$sdc \
 	        FLAT_ENDPOINTS=$(if $(FLAT_ENDPOINTS_DIR),$(FLAT_ENDPOINTS_DIR)/$$name.tsv) \
 	        $(PNR_CHECK) scripts/flat_timing.tcl > $$out.log 2>&1; \
 	      result=$$?; \

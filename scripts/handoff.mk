@@ -7,12 +7,12 @@ include scripts/grades.mk
 # mode's once, since they take no grade.
 HANDOFF := $(BUILD)/handoff
 
-# the final database of each level: release 1.3's spare databases, the partition's on
-# release 1.1's and the top's on release 1.2's ECO
+# the final database of each level: release 1.3's spare partition on release 1.1's, and
+# release 1.4's metal-only top on release 1.3's spare top
 handoff_dir_etb_hist := $(BUILD)/etb_hist_spare
 handoff_stage_etb_hist := 8_spare
-handoff_dir_etb := $(BUILD)/etb_spare
-handoff_stage_etb := 9_spare
+handoff_dir_etb := $(BUILD)/etb_metal
+handoff_stage_etb := 10_metal
 handoff_views = $(handoff_dir_$(1))/$(1).lef $(foreach c,$(VIEW_CORNERS),$(handoff_dir_$(1))/$(1).$(c).lib)
 handoff_final = $(handoff_dir_$(1))/$(handoff_stage_$(1))
 handoff_corners := slow:ss typical:tt fast:ff
