@@ -5,14 +5,14 @@ comma := ,
 
 # the sign-off configurations read their files from build/, so these runs need BUILD=build
 CI_SIGNOFF := build/signoff/ci
-CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 early-etb_hist early-etb
+CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300 early-etb_hist early-etb
 ifneq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error the sign-off configurations read build/, so run $(filter $(CI_GOALS),$(MAKECMDGOALS)) with BUILD=build)
 endif
 endif
 
-.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 early-etb_hist early-etb ci-top-synth
+.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300 early-etb_hist early-etb ci-top-synth
 
 # $(1) configuration, $(2) output folder, $(3) what to judge. A run passes with exit 0
 # and a last line of SIGNOFF PASS, PARTIAL or OPEN.
@@ -42,14 +42,24 @@ function-etb:
 function-etb_1300:
 	$(call signoff_ci,signoff/etb_1300.toml,$(CI_SIGNOFF)/etb_1300.function,--only lock$(comma)design$(comma)bench)
 
-# release 1.2's bench on the patched copies, with coverage and mutants, and at 0.769 ns
+# Release 1.2's bench on its patched copies. Release 1.4's patched copies differ from them
+# in the APB and reset units and the top, and carry coverage below, so CI runs release
+# 1.2's bench without coverage and mutants; make signoff still runs both in full.
 function-etb_eco: eco-sources
-	$(call signoff_ci,signoff/etb_eco.toml,$(CI_SIGNOFF)/etb_eco.function,--only $(CI_FUNCTION))
+	$(call signoff_ci,signoff/etb_eco.toml,$(CI_SIGNOFF)/etb_eco.function,--only lock$(comma)design$(comma)bench)
 
 function-etb_eco_1300: eco-sources
 	$(call signoff_ci,signoff/etb_eco_1300.toml,$(CI_SIGNOFF)/etb_eco_1300.function,--only lock$(comma)design$(comma)bench)
 
-ci-function: function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300
+# release 1.4's bench on its patched copies with coverage, and at 0.769 ns; its mutants run
+# in make signoff
+function-etb_metal: metal-sources
+	$(call signoff_ci,signoff/etb_metal.toml,$(CI_SIGNOFF)/etb_metal.function,--only lock$(comma)design$(comma)bench$(comma)coverage)
+
+function-etb_metal_1300: metal-sources
+	$(call signoff_ci,signoff/etb_metal_1300.toml,$(CI_SIGNOFF)/etb_metal_1300.function,--only lock$(comma)design$(comma)bench)
+
+ci-function: function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300
 
 # the placed partition against its RTL
 ci-equiv: equiv-etb_hist equiv-case-etb_hist
@@ -101,8 +111,19 @@ ci-spare-designs-case:
 	@! cmp -s designs/etb_spare_1300.json $(CASES_OUT)/etb_spare_1300.json || { echo "FAIL case spare_design: tests/cases/grade_design_stale.sed changed nothing"; exit 1; }
 	@$(call expect_fail,$(PYTHON) scripts/spare_design.py --pair designs/etb_eco_1300.json $(CASES_OUT)/etb_spare_1300.json --check,spare_design,differs from designs/etb_eco_1300.json)
 
+# release 1.4's configurations, which the design descriptions' check above does not read
+METAL_CONFIGS := etb_metal etb_metal_1300
+.PHONY: ci-metal-configs
+ci-metal-configs:
+	@mkdir -p $(CI_SIGNOFF)
+	@for config in $(METAL_CONFIGS); do \
+	  $(SIGNOFF) validate signoff/$$config.toml > $(CI_SIGNOFF)/$$config.validate.log 2>&1 \
+	    || { cat $(CI_SIGNOFF)/$$config.validate.log; echo "FAIL signoff/$$config.toml does not validate"; exit 1; }; \
+	  echo "PASS signoff/$$config.toml validates"; \
+	done
+
 ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco \
-  ci-spare-designs ci-spare-designs-case
+  ci-spare-designs ci-spare-designs-case ci-metal-configs
 
 # writes the ECO's, the 1.3 GHz and the spare design descriptions anew from the release's
 .PHONY: grade-designs spare-designs

@@ -10,6 +10,8 @@ read_def $::env(IMAGE_DEF)
 if {$::env(IMAGE_KIND) eq "spare"} {
   save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+} elseif {$::env(IMAGE_KIND) eq "metal"} {
+  save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 } elseif {$::env(IMAGE_KIND) eq "grid"} {
   save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} $::env(IMAGE_PNG)
