@@ -17,3 +17,7 @@ SIM_SHIFT = $(SIM_EXE) sim -nospecify --seed 1 -f {files} --top {top}
 SIM_POWER_RTL = $(SIM_EXE) sim --seed 1 -f {files} --top {top} {plusargs}
 SIM_POWER_GATES = $(SIM_EXE) sim -nospecify --seed 1 -f {files} --top {top} {plusargs} \
   --activity {activity} --activity-scope {scope} --activity-from {start_ps}
+
+# the testbench on a netlist from a chosen start of every flop: $(1) file list, $(2) top,
+# $(3) 0, 1 or random:SEED
+sim_check_gates_start = $(call sim_check_gates,$(1),$(2)) --threads 1 -initreg $(3)
