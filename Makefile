@@ -206,3 +206,4 @@ include spare/checks.mk
 include metal/metal.mk
 include metal/checks.mk
 include metal/scripts.mk
+include metal/bench.mk
