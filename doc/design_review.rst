@@ -444,3 +444,122 @@ The review also found these sound: 16 cells a group with its tie cells, the SLVT
 falling to about 10.2%, the spares' area within the fill of a partition at 52%, no floating
 input, the clock gate's output held low, no spare a sink of the clock tree, the drop and the
 power ratios moved only by the spares' leakage, and ten sign-off configurations in all.
+
+
+Review of the software core reset
+=================================
+
+The software core reset of release 1.4 (Colborne-ETB specification, section Software core
+reset) was reviewed against the requirements, the released RTL, interface, specification
+and constraints, and the sign-off command's rules for a frozen layout and for its DRC check.
+Rows R1 to R7 of this section name the test or run that covers each one, and the run
+that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - The plan had the core leave reset at the later of rst_n's release and the end of the
+       APB reset. CORE_RST sits in a spare flop with no reset pin, so it powers up 0 or 1.
+       At 0 the core leaves reset at rst_n's release, 16 clk edges into the testbench's
+       power-up while the APB reset still runs for about 40 ns. At 1 it leaves a few clk
+       edges after CTRL clears at the APB reset's fourth apb_clk edge, which can come while
+       apb_rst_n is still low. A test written from the plan passes or fails by the flop's
+       start value.
+     - serious
+     - The interface states the real window, which opens at rst_n's release and closes at
+       the latest five clk edges after the APB reset's fourth edge. The boot sequence of
+       the integration notes releases rst_n after apb_pready rises, which gives a known
+       release edge.
+     - power-up checks of the testbench in both reset orders, and gate-level runs from
+       random and all-ones start states that check the first pgN_ready edge against the
+       window
+     - passed: 24 bench runs and 12 gate-level runs in the window (metal-bench-1)
+   * - R2
+     - The sign-off DRC check draws a fifth of the die's 10 um windows, weighted by wire
+       count. The metal-only trial could not tell whether its 90 of 450 windows held the
+       change, so a release that changes metal alone can pass with none of its new wires
+       checked.
+     - serious
+     - The run record lists the windows that hold the change's wires and the draw that
+       covered each. Windows that the draw left out are covered by further DRC runs with
+       other seeds, each with its own output and recorded.
+     - the DRC check's window listing against the bounding boxes of the touched nets, and
+       the further seeded DRC runs, in the run record
+     - passed: 21 windows, each drawn by a recorded run (metal-signoff-1)
+   * - R3
+     - A write of 1 followed by a write of 0 holds the core in reset for 23 to 25 clk edges
+       at 1.2 GHz and 25 to 27 at 1.3 GHz, while a poll of STATUS is certain to see a core
+       reset only beyond 25 and 27 edges. The plan said that polling sees it.
+     - minor
+     - Software reads EVENTS.CORE_RESET_SEEN, not STATUS, to learn that the reset took
+       place.
+     - back-to-back writes of 1 and 0 at swept phases, polling STATUS and reading EVENTS,
+       in the testbench's reset runs
+     - passed: leaves low 24 and 26 edges, polls missed 16 of 32, EVENTS caught 32 of 32 (metal-bench-1)
+   * - R4
+     - A CTRL write that completes at the third apb_clk edge after apb_rst_n falls still
+       takes effect, and CTRL clears at the fourth, so CORE_RST is 1 for 10 ns. That is 11
+       clk edges at 1.2 GHz and 12 at 1.3 GHz at the fewest, under the 16-edge minimum.
+     - minor
+     - The plan and the interface state this shortest case. The reset tree and the clock
+       gates need 2 edges, so the core is still fully reset.
+     - the point of the testbench's reset sweep at which the write completes at the APB
+       reset's third edge
+     - passed: 12 and 13 edges (metal-bench-1)
+   * - R5
+     - Writing CTRL = 0x2 and then CTRL = 0x1 releases the reset and raises BIST_REQ at the
+       same edge. The request reaches the BIST sequencer 2 or 3 clk edges later, before the
+       core leaves reset at 5 or 6, so it is never armed and BIST_ACK never rises.
+     - minor
+     - Software waits for STATUS.CORE_RESET = 0 before it requests BIST, as the CTRL
+       register and the interface's table of requests that meet state.
+     - the 0x2-then-0x1 sequence in the testbench, which checks that no BIST starts and
+       that a later request, made after CORE_RESET reads 0, completes
+     - passed (metal-bench-1)
+   * - R6
+     - Stitching between two named flops could put the synchronizer's first flop on an
+       unrelated flop's scan input, and a gated clk leaf, such as the table output unit's
+       beside the nearest group, would stop the synchronizer while that unit idles.
+     - minor
+     - The first flop is stitched directly ahead of the second, and both take the reset
+       unit's ungated leaf.
+     - equivalence and the crossing check of both release 1.4 configurations, the port
+       skew of their clock check, and the project's scan check on the layout
+     - passed (etb_metal-signoff-1, etb_metal_1300-signoff-1, own-checks-metal-1)
+   * - R7
+     - Routing a clock leaf again in full, as the plan's list of touched nets implied,
+       moves the wire of every existing sink on it against +5.3 ps of flat setup at
+       0.769 ns and +10.2 ps of hold at FF, with resizing forbidden.
+     - minor
+     - A released net that gains a pin keeps its wires and gets a new branch, as in release
+       1.2.
+     - flat timing compared endpoint by endpoint with release 1.3 at both grades
+     - passed: nine comparisons (metal-flat-1)
+
+The review also found these sound: a write pair of 20 ns against the 16-edge minimum at both
+grades, the combine point in front of the scan_mode mux, which keeps the shift bypass, the
+four-state power-up with rst_n released after apb_pready, the frozen exceptions (apb_pslverr
+and bist_req keep their next state), the existing maximum delay from apb_clk to clk, which
+bounds the new crossing, whole spare groups within 11 to 14 um of the rst_n pin and 19.5 um
+of the APB registers, and twelve sign-off configurations in all. It did not read whether the
+netlist has decode and write-enable nets that the change can reuse, which sets the gate
+count, where the clk leaves lie, the slack of the reset tree's paths, antennas on the new
+nets, where no diode can be added, or whether the sign-off command's crossing check needs an
+entry for the new synchronizer.
+
+The implementation settled those points (runs metal-stage-1 and etb_metal-signoff-1). The
+released write strobe, its complement and the CTRL word decode are reused, so eight spare
+gates serve, one of them the input buffer that apb_pwdata[1] needs because the pin had no
+load. The crossing check needs one entry, which names CORE_RST's output net. The kit gives no
+antenna rule, so no ratio is judged. Flat timing lost 0.7 ps of 1.3 GHz setup on the tANS
+path, a loss whose cause was not traced, and up to 4.7 ps of shift-mode hold from apb_rst_n
+into the pready register, which sits on the apb_clk leaf that gained the longest branch,
+both within the comparison's limits.

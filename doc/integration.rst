@@ -10,6 +10,14 @@ table-building top in a band along its south edge. It comes in two speed grades 
 layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200 channels (Colborne-ETB
 specification, section Speed grades).
 
+Release 1.4 is release 1.3 with a software core reset, CTRL.CORE_RST (Colborne-ETB
+interface, section Software core reset), built from the top's spare cells in metal alone
+(section Resets). Three spare flops and the spare gates of their logic are connected, and
+only the touched nets are routed. No cell is added, removed, resized or moved, so every base
+layer is release 1.3's, and so are the partitions, the pins, the abstract and the outline.
+The clock trees gain the three flops as sinks on existing leaves. A figure below that names
+no run of release 1.4 is release 1.3's.
+
 Release 1.3 is release 1.2 with groups of spare cells on both levels, for changes after
 tapeout that alter metal only (section Spare cells). Each partition holds 9
 groups and the top 34, placed on sites that fill or decap cells held, and only
@@ -551,9 +559,11 @@ Resets
 
 rst_n (clk) and apb_rst_n (apb_clk) are active low and asynchronous at the pins, and each
 enters its own synchronizer. Either may be asserted alone, and no order is required between
-them at assertion or at release. rst_n is also timed like a scan pin (40% of the clk period
-as input delay), because in the shift mode it reaches the reset leaves through the
-synchronizer's bypass.
+them at assertion or at release. From release 1.4 software can also reset the clk domain
+through CTRL.CORE_RST, and the core leaves reset at a known edge after power-up only when
+rst_n is released after apb_pready rises (section Boot). rst_n is also timed like a scan pin
+(40% of the clk period as input delay), because in the shift mode it reaches the reset
+leaves through the synchronizer's bypass.
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +586,111 @@ synchronizer's bypass.
      - apb_pready falls at the third apb_clk edge and CTRL and EVENTS clear at the fourth. The core
        keeps running, and a BIST run that has started ends without an acknowledge.
      - The first APB transfer can complete at the fourth edge.
+   * - CTRL.CORE_RST (release 1.4)
+     - a write of 1 and a later write of 0, at least 20 ns apart (23 clk edges at 1.2 GHz,
+       25 at 1.3 GHz)
+     - as for rst_n, with the edges counted from the first clk edge after the write of 1,
+       or one edge later
+     - as for rst_n, counted from the write of 0
 
 The edge counts are given in Colborne-ETB interface, section Resets at the pins, and the
 derivation of the minimum lengths in Colborne-ETB specification, section Minimum lengths.
+What a software reset does, and its lengths at both grades, are given in Colborne-ETB
+interface, section Software core reset.
+
+Boot
+----
+
+CTRL.CORE_RST has no reset of its own in release 1.4. It powers up unknown and is cleared
+only by the APB reset, at its fourth apb_clk edge. If it powers up 1, it holds the core in
+reset until four or five clk edges after that edge, whatever rst_n does. The boot sequence
+below releases rst_n after apb_pready rises, when CORE_RST is known to be 0, so the core
+leaves reset at the edge that rst_n's release gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Action
+     - Result
+   * - 1
+     - hold apb_rst_n and rst_n low with both clocks running, apb_rst_n for at least 4
+       apb_clk edges and rst_n for at least 16 clk edges
+     - CTRL and EVENTS clear at the fourth apb_clk edge, CORE_RST included
+   * - 2
+     - release apb_rst_n and wait until apb_pready rises
+     - apb_pready rises at the third apb_clk edge after the release, and CORE_RST reads 0
+   * - 3
+     - release rst_n
+     - the reset leaves rise at the fourth clk edge, and pgN_ready can rise at the 70th
+       edge
+   * - 4
+     - write EVENTS (0x014) = 1, read STATUS until CORE_RESET is 0, and read EVENTS, as
+       in the boot step of section BIST
+     - EVENTS reads 0, or the step repeats as given there
+
+A board that releases rst_n earlier still works, but the core then leaves reset at rst_n's
+release or, if CORE_RST powered up 1, as late as five clk edges after the APB reset's fourth
+edge. The APB reset must be applied at every power-up, since nothing
+else clears CORE_RST.
+
+Software core reset
+-------------------
+
+Firmware resets one block's clk domain, the top units and all four partitions, without the
+system's rst_n, for example to abandon a page or a table transfer. The APB unit and the row
+bus carry on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Access
+     - Result
+   * - 1
+     - write CTRL (0x004) = 0x2
+     - The core enters reset, and pgN_ready and tbl_valid fall at the fifth or sixth clk
+       edge. BIST_REQ is 0 from this write.
+   * - 2
+     - write CTRL = 0x0
+     - The core leaves reset as after an rst_n release. Back to back with step 1 this gives
+       23 to 25 clk edges of reset at 1.2 GHz and 25 to 27 at 1.3 GHz, and a later step 2
+       gives more.
+   * - 3
+     - read STATUS (0x008) until bit 2 (CORE_RESET) is 0
+     - The core is out of reset. The partitions may still be clearing their histograms
+       with pgN_ready low.
+   * - 4
+     - read EVENTS (0x014)
+     - Bit 0 (CORE_RESET_SEEN) reads 1, which confirms the reset. A 0 means that the reset
+       was not recorded, as after an APB reset between steps 1 and 4, and the sequence
+       starts again.
+   * - 5
+     - write EVENTS = 1
+     - The bit clears.
+   * - 6
+     - start BIST (section BIST) or traffic
+     - A BIST request now runs, because the core has seen BIST_REQ low since it left reset.
+
+Step 3 comes before step 4 because EVENTS.CORE_RESET_SEEN is set only at the third apb_clk
+edge after the write of step 1, and a read of EVENTS straight after step 2 can still return
+0. STATUS alone cannot confirm the reset, since a reset of 23 to 27 clk edges can fall
+between two polls. Software that keeps the core in reset between steps 1 and 2 writes every
+other CTRL value with bit 1 set, because each write to CTRL sets both bits. A BIST request
+written together with the release (CTRL = 0x1 in step 2) starts nothing, and must be written
+to 0 and to 1 again after step 3.
+
+The reset ends every transfer of the clk domain in flight. A beat accepted up to the fifth
+or sixth clk edge after step 1 still completes, but it belongs to the state that the reset
+discards. Pages in progress, drains, staged pages, the table being built and both buffered
+tables are lost, so every page whose table has not fully left on the link is lost with
+them. The page encoder can tell from the headers (partition and page number) which tables
+arrived, and each page source sends the lost pages again from their first beat once its
+pgN_ready rises. A table partly sent on the link ends without tbl_last, and the next beat on
+the link is the header of a new table. Page numbers start again from 0, and the builder
+serves partition 0 first.
 
 
 Scan
@@ -619,7 +731,11 @@ for release 1.1 do not apply to it.
 
 The unused spare flops of release 1.3 (section Spare cells) are outside the chains, which
 are therefore as in release 1.2. A change that uses a spare flop stitches it into a chain of
-its own clock domain, and that chain grows by one flop.
+its own clock domain, and that chain grows by one flop. Release 1.4 stitches CTRL.CORE_RST
+into chain 39, which grows from 44 to 45 flops and inverts again, and the two flops of its
+synchronizer into chain 35, which grows from 645 to 647 (Colborne-ETB specification, section
+Software core reset). The top's chains then shift 8,106 flops. Test patterns written for
+release 1.3 do not apply to those two chains.
 
 
 BIST
@@ -863,6 +979,24 @@ Top groups
 
 .. include:: spare_groups_etb.rst
 
+Top groups after release 1.4
+----------------------------
+
+Release 1.4 uses three spares of spare_etb_14 and eight of spare_etb_25, which are no longer
+whole. The other 32 groups are as in release 1.3.
+
+.. include:: spare_groups_etb_metal.rst
+
+Masks changed by release 1.4
+----------------------------
+
+Release 1.4 changes the top's wiring and vias from M2 to M7 and V1 to V6. Every other
+layer is release 1.3's, M1 included. The table is written by scripts/gds_layers.py
+(make mask-list) from a layer-by-layer comparison of the two releases' GDS files, and is
+regenerated rather than edited. The partitions' GDS is release 1.3's.
+
+.. include:: masks_etb_metal.rst
+
 Metal-only changes
 ------------------
 
@@ -907,15 +1041,16 @@ layout.
 
 The steps were tried on a copy of the top's spare database, in which a spare flop was put on
 an apb_clk leaf and into the APB chain, fed by spare gates (run metal-trial-1). The trial is
-not part of any release.
+not part of any release. Release 1.4 follows the same steps on release 1.3's top for the
+software core reset (Colborne-ETB specification, section Software core reset).
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of each level from its final database, release 1.3's
-spare databases (build/etb_spare/9_spare for etb, build/etb_hist_spare/8_spare for
-etb_hist), into
+``make handoff`` writes the views of each level from its final database, release 1.4's
+metal-only top (build/etb_metal/10_metal) for etb and release 1.3's spare partition
+(build/etb_hist_spare/8_spare) for etb_hist, into
 build/handoff/etb/ and build/handoff/etb_hist/, with NAME standing for etb or etb_hist. The netlists, GDS and
 parasitics hold the spare and tie cells, which carry no logic. For the chip's own
 timing the etb views are enough. For a flat run across the hierarchy, the etb_hist netlist

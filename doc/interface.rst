@@ -151,7 +151,7 @@ Ports of etb
      - in
      - 1
      - static
-     - test mode, bypasses the reset synchronizers, 0 in func
+     - test mode, bypasses the reset synchronizers and CTRL.CORE_RST, 0 in func
    * - scan_in
      - in
      - 40
@@ -277,7 +277,8 @@ affect its table. A page is in progress from the edge that accepts its first bea
 edge that accepts its last.
 
 * While a page is in progress pgN_ready is high in every cycle, whether pgN_valid is high or
-  not, unless rst_n is asserted. The source may therefore send one beat a cycle.
+  not, unless the core is reset by rst_n or CTRL.CORE_RST. The source may therefore send one
+  beat a cycle.
 * pgN_ready falls at the edge that accepts the last beat. It rises again only after the
   page's last count has reached its staging unit, 263 cycles later when that unit is free
   (the specification's section Drain) and later while it still holds the previous page.
@@ -410,7 +411,8 @@ takes effect at the edge that completes it. apb_paddr[11:2] selects a word.
      - CTRL
      - RW
      - 0x0000_0000
-     - bit 0 BIST_REQ. Other bits read 0 and ignore writes.
+     - bit 0 BIST_REQ, bit 1 CORE_RST (release 1.4 and later). Other bits read 0 and
+       ignore writes.
    * - 0x008
      - STATUS
      - RO
@@ -455,6 +457,33 @@ therefore answer as follows.
      - ignored, apb_pslverr high
 
 Releases 1.0 and 1.1 have no EVENTS register, and 0x014 answers there as 0x018 does.
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 10 14 30 46
+
+   * - Bit
+     - Name
+     - Read
+     - Write
+   * - 0
+     - BIST_REQ
+     - the value last written
+     - 1 requests BIST, 0 withdraws the request (section BIST)
+   * - 1
+     - CORE_RST
+     - the value last written
+     - 1 holds the core in reset, 0 releases it (section Software core reset)
+   * - 31:2
+     -
+     - 0
+     - ignored
+
+A write to CTRL completes without apb_pslverr and sets BIST_REQ and CORE_RST together, from
+apb_pwdata[0] and apb_pwdata[1], at the completing edge. A read returns both with
+apb_pslverr low. An APB reset clears both. A write meant to change one bit must therefore
+carry the other bit's current value. Releases 1.0 to 1.3 have no CORE_RST, and bit 1 there
+reads 0 and ignores writes.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -684,6 +713,116 @@ release. A write in it takes effect, and a read returns the register as it stood
 after release.
 
 
+Software core reset
+===================
+
+From release 1.4 software can reset the clk domain through CTRL.CORE_RST. While the bit is 1
+the core is held in reset, and a write of 0 releases it. A software reset does to every unit
+and port exactly what an rst_n reset asserted and released at the same clk edges does, so
+the rst_n tables of section Resets at the pins apply. Their edges are counted from the first
+clk edge after the apb_clk edge that completes the write. That clk edge can fall in the
+capture window of CORE_RST's synchronizer, so every event can come one edge later. The APB
+unit is not reset. CORE_RST acts in the functional mode only, and while scan_mode is 1 the
+core's reset follows rst_n alone.
+
+.. list-table:: Units and ports in a software reset
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Unit or port
+     - While CORE_RST is 1
+     - After the write of 0
+   * - partitions, pgN_ready
+     - pgN_ready falls at edge 5, and a beat accepted at that edge belongs to the state
+       that the reset discards. Pages in progress and drains are discarded.
+     - The partitions clear their histograms at edges 5 to 69 with pgN_ready low.
+       pgN_ready can rise at edge 70. A page cut by the reset must be sent again from its
+       first beat.
+   * - staging units and builder
+     - Staged pages and the table being built are discarded.
+     - Page numbers start again from 0, and the builder serves partition 0 first.
+   * - table link
+     - tbl_valid falls at edge 5. Both buffered tables are discarded, and a table partly
+       sent ends without tbl_last.
+     - tbl_valid stays low until the first table after the reset is finished. Its first
+       beat is a header, and it is built in table buffer 0.
+   * - BIST
+     - A run in progress is abandoned.
+     - A BIST_REQ that is 1 when the core leaves reset starts nothing until it is written
+       to 0 and then to 1.
+   * - macro enables
+     - No macro is enabled from edge 7.
+     - No macro is enabled before edge 3. The clear then writes every lane macro.
+   * - row bus
+     - Rows pass as usual.
+     - Rows pass as usual.
+   * - APB port
+     - Transfers complete as usual. CTRL holds both bits. STATUS reads CORE_RESET = 1,
+       BIST_ACK = BIST_BUSY = 0, the fail registers read 0, and EVENTS.CORE_RESET_SEEN is
+       set.
+     - STATUS.CORE_RESET reads 0 again. EVENTS.CORE_RESET_SEEN stays set until software
+       clears it.
+
+The core's reset leaves move within one apb_clk period of each write, so the APB side of a
+software reset keeps step with apb_clk. STATUS.CORE_RESET is set from the second apb_clk
+edge after the write of 1 to the second edge after the write of 0, and
+EVENTS.CORE_RESET_SEEN is set at the third edge after the write of 1. A read of EVENTS whose
+setup phase ends at that third edge, as it does in a read placed straight after a
+back-to-back pair of writes, still returns 0. Software therefore reads STATUS until
+CORE_RESET is 0 before it reads EVENTS, and EVENTS then reads 1.
+
+.. list-table:: Lengths of a software reset
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Writes
+     - CORE_RST is 1 for
+     - Core reset at 1.2 GHz
+     - Core reset at 1.3 GHz
+   * - a write of 1, then a write of 0 in the next transfer
+     - 20 ns
+     - 23 to 25 clk edges
+     - 25 to 27 clk edges
+   * - a write of 1 completing at the third apb_clk edge of an APB reset
+     - 10 ns
+     - 11 to 13 clk edges
+     - 12 to 14 clk edges
+
+These lengths are computed from the clk periods, with the edge at either end of the pulse
+resolving either way in the synchronizer. In the testbench, whose simulators resolve no
+edge either way, write pairs at swept phases gave 24 edges at 1.2 GHz and 26 at 1.3 GHz,
+and the write at the third edge 12 and 13 (run metal-bench-1). CORE_RST stays 1
+for at least two apb_clk periods between a write of 1 and a write of 0, because every APB
+transfer takes two, so every software reset that no APB reset cuts short exceeds the
+16-edge minimum of a core reset (Colborne-ETB specification, section Minimum lengths). It
+does not always exceed the 25 and 27 edges that a poll of STATUS needs to be sure of seeing
+a core reset (section APB). Software learns that the reset took place from
+EVENTS.CORE_RESET_SEEN, which every write pair sets.
+
+The second row is the shortest software reset. A write of CORE_RST = 1 whose access phase
+completes at the third apb_clk edge after apb_rst_n falls still takes effect, and the APB
+reset clears CTRL at the fourth. The core is then in reset for 10 ns only, below the
+16-edge minimum. The reset tree and the clock gates need 2 edges, so the core is still fully
+reset as the table above gives. The APB reset also clears EVENTS, and the bit does not
+record this reset.
+
+An APB reset while CORE_RST is 1 releases the core. CTRL clears at the fourth apb_clk edge
+after apb_rst_n falls, and the core leaves reset as after an rst_n release, counted from the
+first clk edge after that apb_clk edge, unless rst_n still holds it. With rst_n high,
+STATUS.CORE_RESET returns to 0 before apb_pready rises, so EVENTS reads 0 after such an APB
+reset.
+
+CORE_RST has no reset of its own. It powers up unknown and holds that value until the APB
+reset clears it at the fourth apb_clk edge after apb_rst_n falls. If it powers up 0, the
+core leaves reset at rst_n's release as section Resets at the pins gives. If it powers up 1,
+the core's reset leaves rise at the later of edge 4 after rst_n's release and the fourth or
+fifth clk edge after that fourth apb_clk edge. This is the window in which the core can
+leave reset at power-up. When rst_n is released after apb_pready rises, CORE_RST is already
+0 and the core leaves reset exactly as section Resets at the pins gives. No other order
+between the two resets is required, but the APB reset must be applied at every power-up,
+since nothing else clears CORE_RST.
+
+
 Where requests meet
 ===================
 
@@ -724,14 +863,34 @@ Where requests meet
      - The page in progress is completed, drained, built and sent before the top's engine
        starts. A partition's engine starts after its own drain. Pages not yet started wait
        until BIST has ended.
-   * - rst_n during BIST
+   * - rst_n or CTRL.CORE_RST during BIST
      - BIST is abandoned. A BIST_REQ still set starts no new run until it is written to 0
        and to 1 again.
+   * - BIST_REQ written in the write that clears CORE_RST (CTRL = 0x2, then CTRL = 0x1)
+     - No BIST starts. The request reaches the BIST sequencer 2 or 3 clk edges after the
+       write, before the core leaves reset, so it is not armed. BIST_BUSY stays 0 and
+       BIST_ACK never rises. Software waits for STATUS.CORE_RESET = 0 and then writes
+       CTRL = 0x0 and CTRL = 0x1, and that request runs.
+   * - BIST_REQ written while CORE_RST is 1 (CTRL = 0x2, then CTRL = 0x3)
+     - The core stays in reset with the request held, and the request starts nothing
+       after the release until it is written to 0 and to 1 again.
    * - apb_rst_n during BIST
      - The core finishes the run and stops without BIST_ACK. If BIST_ACK was already set, it
        falls with bist_run.
    * - rst_n against a transfer
      - Transfers at edges 1 to 5 after rst_n falls complete, and none at a later edge while
        rst_n is low.
+   * - CTRL.CORE_RST = 1 against a transfer
+     - Transfers at edges 1 to 5 after the write complete, or 1 to 6 when the
+       synchronizer takes the write one edge later, and none later while CORE_RST is 1.
+   * - rst_n and CTRL.CORE_RST together
+     - The core is in reset while either holds it, and it leaves reset after the later of
+       the two releases.
+   * - An APB reset while CORE_RST is 1
+     - CTRL clears at the fourth apb_clk edge and the core leaves reset (section Software
+       core reset).
+   * - A write of CORE_RST = 1 completing at the third apb_clk edge of an APB reset
+     - The core is reset for 10 ns, which still resets it fully (section Software core
+       reset).
    * - Row bus against any other traffic or reset
      - No interaction.

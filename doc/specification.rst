@@ -82,7 +82,8 @@ cell counts of both levels are given in section Floorplan.
      - March C- on the partition's lane macros
    * - etb_reset
      - top
-     - reset synchronizers and reset tree of both domains
+     - reset synchronizers and reset tree of both domains, and from release 1.4 the
+       synchronizer of CTRL.CORE_RST
    * - etb_builder
      - top
      - holds the staging units, the builder units, the table output and the top's 8 macros
@@ -365,7 +366,9 @@ The leaves have equal depth, so partitions and top units enter and leave reset a
 edge, four edges after the pin. apb_rst_n passes through an etb_sync in apb_clk to the APB
 unit. In shift mode one mux per tree, selected by scan_mode, passes the pin in place of the
 synchronizer's output, so the core leaves follow the pin two edges later and the APB unit
-takes the pin directly.
+takes the pin directly. From release 1.4 the core's tree has a second source, CTRL.CORE_RST,
+which is synchronized on its own and joins rst_n in front of the tree stage (section
+Software core reset).
 
 Inside a unit, each register that drives a valid or a ready of a port or a link is cleared
 at the first edge at which the unit sees its reset low. Every other register with a reset
@@ -387,13 +390,22 @@ Core reset alone (rst_n low, apb_rst_n high)
    pg_ready low, the page numbers start again from 0, and the builder serves partition 0
    first and builds into table buffer 0 first.
 
+Software core reset (CTRL.CORE_RST = 1, both pins high, from release 1.4)
+   The same as a core reset alone, asserted and released at the clk edges at which
+   CORE_RST's synchronizer sees the bit change. The APB unit is not reset and keeps
+   CORE_RST.
+
 APB reset alone (apb_rst_n low, rst_n high)
    CTRL clears, so BIST_REQ falls. The core keeps running. A BIST run that has started runs
-   to its end and returns to idle without an acknowledge.
+   to its end and returns to idle without an acknowledge. From release 1.4 CORE_RST clears
+   too, so a software reset in progress ends.
 
 Both resets
    Each domain behaves as when it is reset alone. No order is required between rst_n and
-   apb_rst_n, at assertion or at release.
+   apb_rst_n, at assertion or at release. From release 1.4 the core is certain to leave
+   reset at the edge that rst_n's release gives only if rst_n is released after apb_pready
+   rises, because CORE_RST powers up unknown (Colborne-ETB interface, section Software core
+   reset).
 
 Minimum lengths
 ---------------
@@ -419,6 +431,10 @@ can resolve either way.
      - 4 apb_clk edges, with apb_clk running
      - 40 ns
      - 40 ns
+   * - CTRL.CORE_RST
+     - a write of 1 and a later write of 0, at least 20 ns apart, with clk running
+     - 23 clk edges at least
+     - 25 clk edges at least
 
 rst_n must cover the core's reset tree and one APB period. The synchronizer takes 2 edges,
 the tree stage 1 and the leaves 1, so every leaf is low from edge 4 for as many edges as the
@@ -456,13 +472,16 @@ synchronizer's setup and hold. A core reset that STATUS polling must see for cer
 last more than two APB periods (Colborne-ETB interface, section APB).
 
 apb_rst_n takes 2 edges in its synchronizer, apb_pready clears at edge 3 and the other
-registers at edge 4. What the APB unit sends into clk (BIST_REQ) is a register level that
-holds for at least one apb_clk period, far longer than a clk period plus a capture window
-at either grade, so this length does not depend on the grade.
+registers at edge 4. What the APB unit sends into clk (BIST_REQ, and CORE_RST from release
+1.4) is a register level that holds for at least one apb_clk period, far longer than a clk
+period plus a capture window at either grade, so this length does not depend on the grade.
 
-The histogram clear is not part of either length. It starts after release, takes 64 cycles
-in every partition in parallel and holds pg_ready low, which is how a reset of any length,
-and a BIST run that was cut short, leave the lane macros empty.
+A software reset lasts at least two APB transfers unless an APB reset cuts it short. Its
+lengths at both grades, and that shortest case, are derived in section Software core reset.
+
+The histogram clear is not part of any of these lengths. It starts after release, takes 64
+cycles in every partition in parallel and holds pg_ready low, which is how a reset of any
+length, and a BIST run that was cut short, leave the lane macros empty.
 
 
 Clock gating and macro enables
@@ -671,7 +690,7 @@ etb_rowbus has two 513-bit stages (512 data bits and the valid). Each stage's da
 is gated by its input valid, the valid registers run on the free clock, and no register of
 the row bus is reset. etb_apb holds the registers of the APB map and the three synchronizers
 of BIST_ACK, BIST_BUSY and CORE_RESET. From release 1.2 it also holds EVENTS (section
-Core-reset event).
+Core-reset event), and from release 1.4 CTRL.CORE_RST (section Software core reset).
 
 BIST sequencer
 --------------
@@ -1534,6 +1553,196 @@ since each level starts from that release. Release 1.2's top reads +43.2 ps of f
 release 1.1's partition +26.4 ps of setup at 0.769 ns and +11.4 ps of hold at FF in sign-off
 (runs etb_hist_1300-signoff-1 and etb_hist-signoff-9). The steps of a change that uses a
 spare are given in Colborne-ETB integration notes, section Spare cells.
+
+Software core reset
+===================
+
+Release 1.4 adds CTRL.CORE_RST (Colborne-ETB interface, section Software core reset), with
+which firmware puts the clk domain of one block, the top units and all four partitions,
+into reset and takes it out again over APB without the system's rst_n, for example to
+abandon a page or a table transfer. While the bit is 1 the core is in reset as if rst_n
+were low. The APB unit and the row bus are not reset. The change is built from release
+1.3's spare cells in metal alone, and every base layer stays as in release 1.3.
+
+Register and crossing
+---------------------
+
+CORE_RST is an apb_clk register beside BIST_REQ. A write to CTRL loads both from
+apb_pwdata[1:0], and a read of CTRL returns both. The APB unit's synchronous reset clears
+CORE_RST at the fourth apb_clk edge of an APB reset. It has no other reset, because a spare
+flop has no reset pin, so it powers up unknown as BIST_REQ does.
+
+CORE_RST enters clk through an etb_sync of its own in the reset unit. Its first flop takes
+the register's output with no gate in front of it. The outputs of the two synchronizers
+are combined after both, in front of the tree stage:
+
+.. code-block:: systemverilog
+
+   assign core_root_n = scan_mode ? rst_n : core_sync_n & soft_sync_n;
+
+soft_sync_n is CORE_RST inverted and synchronized, and core_sync_n is the rst_n
+synchronizer's output as before. The tree stage and the leaves are unchanged, so a software
+reset reaches every leaf at the same edge, two edges after its synchronizer, as rst_n does.
+The AND sits on the functional input of the scan_mode mux, so the shift mode still takes
+rst_n past both synchronizers and CORE_RST has no effect there. The new crossing falls under
+the existing maximum delay of one clk period from apb_clk to clk, and no constraint changes.
+
+Reset lengths
+-------------
+
+A write of 1 and the following write of 0 complete at least two apb_clk edges apart,
+because an APB transfer takes a setup and an access cycle, so CORE_RST is 1 for at least
+20 ns. At 1.2 GHz 20 ns is 24.01 clk periods and holds 24 or 25 edges, and at 1.3 GHz it is
+26.01 periods and holds 26 or 27. The edge nearest either end of the pulse can fall in the
+first flop's capture window and resolve either way, so the synchronizer sees the pulse at
+23 to 25 edges at 1.2 GHz and 25 to 27 at 1.3 GHz, and the leaves stay low for exactly as
+many clk periods.
+
+The shortest software reset comes from a write of 1 that completes at the third apb_clk
+edge of an APB reset, as apb_pready falls, after which the APB reset clears CTRL at the
+fourth edge. CORE_RST is then 1 for one apb_clk period, 10 ns, which is 12.00 periods at
+1.2 GHz and 13.00 at 1.3 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.2 GHz (0.833 ns)
+     - 1.3 GHz (0.769 ns)
+   * - write pair, CORE_RST 1 for 20 ns
+     - 23 to 25 edges
+     - 25 to 27 edges
+   * - write at the third edge of an APB reset, CORE_RST 1 for 10 ns
+     - 11 to 13 edges
+     - 12 to 14 edges
+   * - minimum core reset (section Minimum lengths)
+     - 16 edges
+     - 16 edges
+   * - fewest edges over one APB period, for STATUS.CORE_RESET and EVENTS
+     - 13 edges
+     - 14 edges
+   * - fewest edges over two APB periods, for a poll of STATUS
+     - 25 edges
+     - 27 edges
+   * - need of the reset tree and the clock gates
+     - 2 edges
+     - 2 edges
+
+A write pair exceeds the 16-edge minimum by at least 7 edges at 1.2 GHz and 9 at 1.3 GHz,
+and it exceeds one APB period, so the core-reset synchronizer in apb_clk catches it and
+EVENTS.CORE_RESET_SEEN is set at any phase. It does not always exceed two APB periods, so a
+poll of STATUS can miss it, and software reads EVENTS to learn that the reset took place.
+The shortest case is below the minimum, which is set by STATUS.CORE_RESET, but over the 2
+edges that the tree and the gate latches need, so every register of the core is still
+reset. The APB reset clears EVENTS in that case, and the bit does not record it.
+
+These figures are derived from the periods. The testbench measures the leaves' low time of
+32 shortest write pairs swept in phase against clk at each grade: 24 edges at 1.2 GHz and 26
+at 1.3 GHz in the simulator, and 24 to 25 and 26 in Verilator. A write at the third edge of
+an APB reset gives 12 and 13 edges. The simulators have no metastability, so the
+one-edge uncertainty at either end is never drawn (run metal-bench-1).
+
+Implementation
+--------------
+
+Release 1.4 is a metal-only change on release 1.3's routed top (build/etb_spare/9_spare).
+The RTL, constraints, layout scripts and databases of releases 1.1 to 1.3 stay as they are,
+and the partitions are release 1.3's. The RTL change (metal/etb_core_rst.patch) applies
+after release 1.2's patch to copies of rtl/etb_apb.sv, rtl/etb_reset.sv and rtl/etb.sv. The
+patched RTL, synthesized by the released script and settings, is the reference for
+equivalence and is never laid out.
+
+The metal-only stage starts from release 1.3's final top database and writes release 1.4's
+database, DEF, netlist, parasitics, GDS and timing views into build/etb_metal. No cell is
+added, removed, resized or moved, fill and decap cells included, so every base layer stays
+as in release 1.3. The stage takes three spare SDFHx1 and eight spare gates from the whole
+groups nearest the APB unit (spare_etb_14, 19.5 um from the centre of its registers) and the
+reset unit (spare_etb_25, 11.5 um from the rst_n synchronizer and the tree stage), and finds
+them by their connections (Colborne-ETB integration notes, section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Function
+     - Logic
+     - Clock
+   * - CORE_RST
+     - spare_etb_14_sdfh0, which loads apb_pwdata[1] at a CTRL write, clears while the APB
+       unit's reset is low and holds otherwise, through spare_etb_14_nor0 and ao0, which
+       reuse the released write decode
+     - an apb_clk leaf of the APB registers
+   * - input buffer of apb_pwdata[1]
+     - spare_etb_25_buf0. The pin had no load since release 1.0 and sits at the die's
+       south-west corner, where the unused pins were placed, so its wire runs 137 um
+     -
+   * - synchronizer, first flop
+     - spare_etb_25_sdfh0, fed straight from CORE_RST's output
+     - the reset unit's ungated clk leaf
+   * - synchronizer, second flop
+     - spare_etb_25_sdfh1, fed from the first flop through spare_etb_25_inv0
+     - the reset unit's ungated clk leaf
+   * - read of CTRL bit 1
+     - spare_etb_25_nor0 and or0. CORE_RST joins the read data of apb_prdata[1] at CTRL,
+       where the released logic gives 0, with the released word decode
+     -
+   * - combine
+     - spare_etb_25_inv1 and and0, an AND of the two synchronizers' outputs on the
+       functional input of the scan_mode mux in front of the tree stage
+     -
+
+The synchronizer's flops take the leaf of the reset unit's own registers, which no clock
+gate stops. A gated unit's leaf would stop the synchronizer while that unit idles, so a
+write of CORE_RST would not reach the tree until the unit's gate opened.
+
+Each new flop is stitched into a chain of its own clock. CORE_RST joins the APB chain
+(scan_in[39] to scan_out[39]) between u_apb.bist_req and u_apb.core_reset_seen, neither of
+them a synchronizer's first stage, and that chain grows from 44 to 45 flops and inverts
+again. The synchronizer's first flop is stitched directly ahead of its second in clk chain
+35, after the rst_n synchronizer's second flop and ahead of
+u_builder.u_pmerge.leaves_used[7][6], so that its output feeds nothing but the second flop,
+and that chain grows from 645 to 647 flops. The top's 40 chains shift 8,106 flops.
+Each new flop takes the scan enable of its nearest released scan flop.
+
+Released registers whose next state changes are named in the frozen exceptions with their
+reasons: apb_prdata[1], which now returns CORE_RST at CTRL, the tree stage
+(u_reset.core_stage_n), which now takes the combined reset, and the two released flops whose
+scan input changes, u_apb.core_reset_seen and u_builder.u_pmerge.leaves_used[7][6]. apb_pslverr and bist_req keep their next state,
+because a write to CTRL already completed without an error and the write of bit 0 is
+unchanged.
+
+Only the nets that the change connects or disconnects are routed, and every other wire is
+held as the spare stage holds it (section Spare cells). A released net that gains a pin,
+such as a clock leaf, a scan enable or a decode net, keeps its wires and gets a new branch
+to the pin, as in release 1.2's ECO, so no wire to an existing sink moves. Routing a clock
+leaf again in full would move the wire of every sink on it, and the 1.3 GHz margins leave no
+room for that, since resizing is not allowed. A DRC check with the held wires back must find
+nothing.
+
+Two configurations sign release 1.4 off, etb_metal at 1.2 GHz and etb_metal_1300 at
+1.3 GHz, each with the top's limits of its grade. Each has a [frozen] table whose start is
+release 1.3's top DEF and which keeps ports, pins, pin order, outline, placement, base
+layers, logic and the clock tree, with exceptions for the used spares and the released
+registers above. Its goals are that no cell is added, removed, resized or moved and that no
+more nets are rerouted than the stage touches.
+
+The sign-off command's DRC check runs the deck on a drawn fifth of the die's 10 um windows,
+so a change in metal alone can pass without its wires being checked. The run record of each
+sign-off run therefore lists the windows that hold the change's wires and the draw that
+covered each, and further runs of the DRC check with other seeds, each recorded with its own
+output, cover the windows that the first draw left out.
+
+Timing is compared with release 1.3's endpoint by endpoint at both grades before the whole
+sign-off. Release 1.3's top reads +43.3 ps of flat setup at 0.833 ns, +5.3 ps at 0.769 ns
+and +11.6 ps of flat hold at FF (run spare-flat-1), and +10.2 ps of hold at FF in sign-off
+(run spare-signoff-1).
+
+The groups whose spares the change uses are no longer whole, so the spacing rule (section
+Spare cells) is measured again on release 1.4's layout and reported beside release 1.3's.
+Release 1.3's misses at the top stay listed against release 1.3, because no change in metal
+alone can move a cell.
+
 
 Changes from the architecture plan
 ==================================

@@ -472,6 +472,71 @@ kept, and DRC. The scan check must then count the used flop as functional, and t
 check and the group listing must no longer count its group as whole. The trial is not
 released.
 
+Software core reset
+===================
+
+Release 1.4 adds CTRL.CORE_RST (Colborne-ETB specification, section Software core reset).
+Its RTL and testbench changes are patches applied after release 1.2's to copies in
+build/etb_metal, and its two configurations take the design descriptions of release 1.3's
+top with those copies (scripts/metal_design.py, checked in CI with a stale case). The tests
+sit in the bench's twelve runs. The bench treats rst_n and CORE_RST as one reset sampled at
+each clk edge, so every model check sees a software reset as an rst_n reset at the same
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Check
+     - Content
+     - Run
+   * - reset_core
+     - 32 shortest write pairs (CTRL = 0x2, then 0x0) swept in phase against clk with four
+       partitions streaming, the leaves' low time counted in clk edges against the
+       interface's lengths, a STATUS poll at one of four positions and a read of EVENTS
+       after each, and a software reset on a table on the link.
+     - metal-bench-1
+   * - reset_apb
+     - An APB reset while CORE_RST is 1, which releases the core, and a CTRL write that
+       completes at the APB reset's third apb_clk edge, at two phases, which must still
+       reset the core fully.
+     - metal-bench-1
+   * - bist
+     - CTRL read-back of both bits, BIST_REQ held through a software reset, CTRL = 0x2 then
+       0x1, which starts no BIST, a request after STATUS.CORE_RESET reads 0, which
+       completes, and a software reset during a BIST run.
+     - metal-bench-1
+   * - reset_both
+     - CORE_RST and rst_n overlapping in both orders, and shift mode with CORE_RST set.
+     - metal-bench-1
+   * - every run's power-up, random_start
+     - The first pgN_ready edge at its known edge with rst_n released after apb_pready, and
+       in the interface's window with rst_n released first.
+     - metal-bench-1
+   * - ``make check-powerup-gates``
+     - random_start and idle on the final netlist at both periods from every flop at 0, at
+       1 and at a random draw. The bad case, a netlist whose CORE_RST ignores the APB
+       reset, must fail.
+     - metal-bench-1
+   * - ``make sim-cases-metal``
+     - Five bad designs, each caught by its run for its reason.
+     - metal-bench-1
+   * - ``make check-scan``
+     - The new flops in their chains (35 and 39), the unused spare flops outside.
+     - own-checks-metal-1
+   * - ``make check-flat-compare-metal``
+     - Flat timing compared endpoint by endpoint with release 1.3 at every corner and mode
+       at both grades, with release 1.3's reference registers for the port budgets.
+     - metal-flat-1
+   * - ``make drc-windows``
+     - The sign-off drc check's windows that hold the change's new wires and vias, and the
+       runs that drew each. The bad case, release 1.3's tie nets against its one run, must
+       fail.
+     - metal-signoff-1
+
+Coverage and mutants of the patched bench are the sign-off command's (runs
+etb_metal-signoff-1, in CI with coverage, and make signoff with mutants).
+
 Not checked
 ===========
 

@@ -179,6 +179,52 @@ etb_hist_spare_1300,setup_slack_ns,0.026878
 etb_hist_spare_1300,synth_cells,7712
 etb_hist_spare_1300,timed_endpoints,5916
 etb_hist_spare_1300,wire_length_um,49177.8
+etb_metal,bench_build_canon_cycles,259
+etb_metal,bench_build_cycles,7379
+etb_metal,bench_build_package_merge_cycles,5004
+etb_metal,bench_build_sort_cycles,1830
+etb_metal,bench_build_tans_cycles,286
+etb_metal,bench_page_gap_cycles,263
+etb_metal,bench_power_window_end_ns,20396.4
+etb_metal,bench_power_window_start_ns,405.254
+etb_metal,bench_table_interval_cycles,7383
+etb_metal,bench_table_out_cycles,285
+etb_metal,cell_area_um2,4077.66
+etb_metal,core_area_um2,43464.7
+etb_metal,die_area_um2,44425.8
+etb_metal,excepted_endpoints,148
+etb_metal,exceptions,12
+etb_metal,hold_slack_ns,0.009356
+etb_metal,max_delays_ns,10.833
+etb_metal,period_ns,0.833
+etb_metal,power_mw,248.407
+etb_metal,setup_slack_ns,0.044296
+etb_metal,synth_cells,19300
+etb_metal,timed_endpoints,21080
+etb_metal,wire_length_um,462220
+etb_metal_1300,bench_build_canon_cycles,259
+etb_metal_1300,bench_build_cycles,7379
+etb_metal_1300,bench_build_package_merge_cycles,5004
+etb_metal_1300,bench_build_sort_cycles,1830
+etb_metal_1300,bench_build_tans_cycles,286
+etb_metal_1300,bench_page_gap_cycles,263
+etb_metal_1300,bench_power_window_end_ns,18834.7
+etb_metal_1300,bench_power_window_start_ns,379.501
+etb_metal_1300,bench_table_interval_cycles,7383
+etb_metal_1300,bench_table_out_cycles,285
+etb_metal_1300,cell_area_um2,4077.66
+etb_metal_1300,core_area_um2,43464.7
+etb_metal_1300,die_area_um2,44425.8
+etb_metal_1300,excepted_endpoints,148
+etb_metal_1300,exceptions,12
+etb_metal_1300,hold_slack_ns,0.009356
+etb_metal_1300,max_delays_ns,10.769
+etb_metal_1300,period_ns,0.769
+etb_metal_1300,power_mw,268.831
+etb_metal_1300,setup_slack_ns,0.012296
+etb_metal_1300,synth_cells,19300
+etb_metal_1300,timed_endpoints,21080
+etb_metal_1300,wire_length_um,462220
 etb_spare,bench_build_canon_cycles,259
 etb_spare,bench_build_cycles,7379
 etb_spare,bench_build_package_merge_cycles,5004
