@@ -123,7 +123,7 @@ ci-metal-configs:
 	done
 
 ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco \
-  ci-spare-designs ci-spare-designs-case ci-metal-configs
+  ci-spare-designs ci-spare-designs-case ci-metal-configs sim-cases-metal
 
 # writes the ECO's, the 1.3 GHz and the spare design descriptions anew from the release's
 .PHONY: grade-designs spare-designs
