@@ -370,6 +370,33 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,078 um2
+   * - metal-stage-1
+     - etb
+     - release 1.4's metal-only stage on release 1.3's top, 28 nets routed, router DRC clean
+     -
+     -
+     -
+     - 0
+     - 0
+     - 4,078 um2
+   * - etb_metal-signoff-1
+     - etb
+     - release 1.4, CTRL.CORE_RST in metal alone, sign-off at 1.2 GHz with --record, PASS
+     - +44.3 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 4,078 um2
+   * - etb_metal_1300-signoff-1
+     - etb
+     - the same at 1.3 GHz with --record, PASS
+     - +12.3 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 4,078 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -405,3 +432,11 @@ Run clean-signoff-5 rebuilt releases 1.1, 1.2 and 1.3 (commit 4819e8a) from a cl
 checkout, signed off all ten configurations and ran the project's checks on the three
 layouts with byte-identical GDS, in 121 minutes; only the top's spacing rule failed, as
 listed (record runs/clean-signoff-5.rst).
+Run metal-stage-1 built release 1.4's software core reset from release 1.3's spares in metal
+alone (record runs/metal-stage-1.rst), and runs etb_metal-signoff-1 and
+etb_metal_1300-signoff-1 sign it off, with seeded drc runs that drew every window holding
+the change's new wires (record runs/metal-signoff-1.rst). Run metal-flat-1 compared flat
+timing with release 1.3 (record runs/metal-flat-1.rst), run metal-bench-1 ran release 1.4's
+bench, its bad designs and the gate-level power-up (record runs/metal-bench-1.rst), and run
+own-checks-metal-1 ran the project's checks on release 1.4's layout (record
+runs/own-checks-metal-1.rst).
