@@ -1129,6 +1129,9 @@ Releases
    * - 1.3
      - 4819e8a
      - Release 1.2 with spare-cell groups on both levels.
+   * - 1.4
+     - 8c00bf2
+     - Release 1.3 with CTRL.CORE_RST on the top, built from spare cells in metal alone.
 
 Each release is built from its own commit: ``git checkout 2284b24`` for release 1.1 (or
 722bac1 for release 1.0) in a clean clone and ``make signoff`` rebuild that release's
@@ -1143,3 +1146,11 @@ The checkout of release 1.3 (``git checkout 4819e8a``) holds releases 1.1 and
 1.2 unchanged, and ``make spare-etb_hist`` and ``make spare-etb`` build its spare databases
 on top of them. There ``make signoff`` builds releases 1.1, 1.2 and 1.3 and runs all ten
 configurations (run clean-signoff-5).
+
+The checkout of release 1.4 (``git checkout 8c00bf2``) holds releases 1.1 to 1.3 unchanged,
+and ``make metal-etb`` builds release 1.4's top on release 1.3's spare top. There ``make
+signoff`` builds releases 1.1 to 1.4 and runs all twelve configurations (run
+clean-signoff-6). The hand-off views of release 1.4 differ from release 1.3's only in the
+top's GDS, netlist, parasitics and timing views. The abstract, the pins and the partition
+are release 1.3's.
+
