@@ -105,3 +105,18 @@ and every one failed for its reason:
    PASS case bench_core_rst_cleared_early: BENCH ERROR at 20457.647 ns (clk 24559): lane 0 macro of partition 0 enabled while the core is in reset
    PASS case bench_core_rst_held_in_shift: BENCH ERROR at 41265.154 ns (clk 49538): shift mode with CORE_RST set: the lane macros were not cleared once (0 writes to lane 0 of partition 0)
    PASS case bench_core_rst_kept_by_apb_reset: BENCH ERROR at 79.135 ns (clk 95): lane 0 macro of partition 0: ren 0 wen x before clk 95, 0 reads and 0 writes at it
+
+Hand-off
+--------
+
+make handoff wrote the top's views from release 1.4's database (build/etb_metal/10_metal:
+GDS, netlist, parasitics, the three timing views, each written in a session with its
+corner alone, and the functional constraints of both grades and the shift mode's) and the
+partition's from release 1.3's, in 15 seconds with the views already built. The top's LEF
+equals release 1.3's, and its timing views have the same pins.
+
+That make ran beside the first run of make own-checks-metal. The two refreshed one stamp of
+the partition (build/etb_hist/6_finish.sum) at once, so the partition's 6_finish stage ran
+again. Its database came out byte-identical (the hash that the 7_eco stamp holds), so
+nothing after it was rebuilt, and the stamp was written again by a make run alone. The
+figures above come from the second run of make own-checks-metal, which ran alone.
