@@ -1734,12 +1734,16 @@ covered each, and further runs of the DRC check with other seeds, each recorded 
 output, cover the windows that the first draw left out.
 
 Timing is compared with release 1.3's endpoint by endpoint at both grades before the whole
-sign-off. Release 1.3's top reads +43.3 ps of flat setup at 0.833 ns, +5.3 ps at 0.769 ns
-and +11.6 ps of flat hold at FF (run spare-flat-1), and +10.2 ps of hold at FF in sign-off
-(run spare-signoff-1).
+sign-off, with release 1.3's reference registers for the port budgets, since the new leaf
+branches move the register nearest the mean arrival. Release 1.3's top reads +43.3 ps of
+flat setup at 0.833 ns, +5.3 ps at 0.769 ns and +11.6 ps of flat hold at FF (run
+spare-flat-1), and +10.2 ps of hold at FF in sign-off (run spare-signoff-1). Release 1.4
+reads +43.3 ps, +4.6 ps and +12.4 ps flat (run metal-flat-1), and +10.2 ps of hold at FF in
+sign-off, +9.4 ps in the shift mode (run metal-signoff-1).
 
 The groups whose spares the change uses are no longer whole, so the spacing rule (section
-Spare cells) is measured again on release 1.4's layout and reported beside release 1.3's.
+Spare cells) is measured again on release 1.4's layout: 204 of the top's 4,562 registers lie
+beyond 20 um of a whole group, against 122 of 4,559 in release 1.3 (run own-checks-metal-1).
 Release 1.3's misses at the top stay listed against release 1.3, because no change in metal
 alone can move a cell.
 
@@ -1780,3 +1784,13 @@ This specification departs from the Colborne-ETB architecture plan in these poin
   cluster along its lanes and reduction tree, while the top's band needs more groups in its
   short free runs. The top's 37 north-strip registers and 85 of its band registers stay
   beyond 20 um of a group (section Spare cells).
+* Release 1.4 takes eight spare gates besides its three flops. One of them buffers
+  apb_pwdata[1], which had no load before and reaches the spares over 137 um from the
+  die's corner, where the plan counted only the write, read and combine logic.
+* Each of release 1.4's flops takes the scan enable of its nearest released scan flop,
+  where the plan left the enable net open. The router rerouted most of the reset unit's
+  enable net when that net gained two far pins, against the rule that a net gaining a pin
+  keeps its wires.
+* Release 1.4's flat timing is compared with release 1.3's port-budget reference
+  registers, not each layout's own, since the new leaf branches move the register nearest
+  the mean arrival (section Software core reset).
