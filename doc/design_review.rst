@@ -560,6 +560,7 @@ released write strobe, its complement and the CTRL word decode are reused, so ei
 gates serve, one of them the input buffer that apb_pwdata[1] needs because the pin had no
 load. The crossing check needs one entry, which names CORE_RST's output net. The kit gives no
 antenna rule, so no ratio is judged. Flat timing lost 0.7 ps of 1.3 GHz setup on the tANS
-path, a loss whose cause was not traced, and up to 4.7 ps of shift-mode hold from apb_rst_n
+path, whose cells stand beside the new wires of CORE_RST's logic and gained their coupling,
+and up to 4.7 ps of shift-mode hold from apb_rst_n
 into the pready register, which sits on the apb_clk leaf that gained the longest branch,
 both within the comparison's limits.

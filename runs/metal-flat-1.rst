@@ -58,9 +58,16 @@ and its complement, which feed BIST_REQ's next state, now also drive spare_etb_1
 its 5.6 ns. apb_pready, the input of BIST_REQ's synchronizer, whose source net was routed
 anew for the chain, and u_reset.u_apb_sync.q's scan input lose up to 75 ps.
 
-The 1.3 GHz limiter, u_builder.u_tans item_length[0][3], lost 0.7 ps of setup, and its
-hold moved 2.9 ps the other way. The path touches no net of the change. The cause was not
-traced.
+The 1.3 GHz limiter, u_builder.u_tans item_length[0][3], lost 0.7 ps of setup. The path
+touches no net of the change, but its cells stand at 167 to 174 um, 4 to 6.5 um up, beside
+spare_etb_14 and the new wires of CORE_RST's next state. A full path report of that endpoint
+in the same flat session at SS and 0.769 ns, made for each layout with the same reference
+registers, gives the same clock path within 0.03 ps and a data path 0.67 ps longer, spread
+over the stages: arrive_index[2]'s QN +0.14 ps, the first full adder +0.18 and +0.13 ps,
+and a few hundredths elsewhere. The extracted capacitance of those nets grew with the new
+wires beside them, for example _16261_ from 0.393 to 0.418 fF and net1894 from 8.155 to
+8.177 fF. The loss is coupling to the new wires, which the extraction of the whole layout
+picks up.
 
 In the shift mode the hold from apb_rst_n into u_apb.rst_logic_n lost 2.7 to 4.7 ps. That
 register sits on clknet_leaf_2_apb_clk, which gained the 21 um branch to the CORE_RST flop.
