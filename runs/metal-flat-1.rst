@@ -71,7 +71,12 @@ picks up.
 
 In the shift mode the hold from apb_rst_n into u_apb.rst_logic_n lost 2.7 to 4.7 ps. That
 register sits on clknet_leaf_2_apb_clk, which gained the 21 um branch to the CORE_RST flop.
-Sign-off reads the same endpoint +9.4 ps at FF (run metal-signoff-1).
+A path report at FF in the same flat session shows the leaf buffer 1.8 ps slower with the
+branch's load, and a slower edge at the register's clock pin, which raises its hold time
+from 3.4 to 7.2 ps. The port budget's reference register, u_apb.core_reset_seen, stands
+nearer the branch, and its clock, which the input's arrival follows, comes 4.3 ps later.
+Required time rose 7.0 ps and arrival 4.3 ps, so 2.7 ps of the 7.9 ps are lost. Sign-off
+reads the same endpoint +9.4 ps at FF (run metal-signoff-1).
 
 What failed first
 -----------------
