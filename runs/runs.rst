@@ -440,3 +440,7 @@ timing with release 1.3 (record runs/metal-flat-1.rst), run metal-bench-1 ran re
 bench, its bad designs and the gate-level power-up (record runs/metal-bench-1.rst), and run
 own-checks-metal-1 ran the project's checks on release 1.4's layout (record
 runs/own-checks-metal-1.rst).
+Run clean-signoff-6 rebuilt releases 1.1 to 1.4 (commit 8c00bf2) from a clean checkout,
+signed off all twelve configurations and ran the project's checks on the four layouts with
+byte-identical GDS, in 164 minutes; only the top's spacing rule failed, as listed (record
+runs/clean-signoff-6.rst).
