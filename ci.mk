@@ -59,7 +59,10 @@ function-etb_metal: metal-sources
 function-etb_metal_1300: metal-sources
 	$(call signoff_ci,signoff/etb_metal_1300.toml,$(CI_SIGNOFF)/etb_metal_1300.function,--only lock$(comma)design$(comma)bench)
 
-ci-function: function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300
+# CI runs the partition's bench, release 1.1's locked bench at 1.2 GHz and release 1.4's at
+# both grades. Release 1.1's at 1.3 GHz and release 1.2's at both grades took 8 of CI's 28
+# minutes (run ci-metal-1), so they run in make signoff only.
+ci-function: function-etb_hist function-etb function-etb_metal function-etb_metal_1300
 
 # the placed partition against its RTL
 ci-equiv: equiv-etb_hist equiv-case-etb_hist
