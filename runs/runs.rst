@@ -444,3 +444,6 @@ Run clean-signoff-6 rebuilt releases 1.1 to 1.4 (commit 8c00bf2) from a clean ch
 signed off all twelve configurations and ran the project's checks on the four layouts with
 byte-identical GDS, in 164 minutes; only the top's spacing rule failed, as listed (record
 runs/clean-signoff-6.rst).
+Run ci-metal-1 timed CI with release 1.4 in clean clones: 27 min 42 s with seven function
+checks, then 19 min 31 s once release 1.1's bench at 1.3 GHz and release 1.2's were left to
+make signoff (record runs/ci-metal-1.rst).
