@@ -37,7 +37,7 @@ check_libs = $(let VT_TAGS,R L SL,$(call kit_libs,$(1))) $(MACRO_LIBS)
 CHECK_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: own-checks own-checks-ci own-check-cases own-check-cases-ci \
-  check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-ir check-partition-fit
+  check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-power-split-case check-ir check-partition-fit
 
 # every check goes ahead, and the target fails if any does
 OWN_CHECKS := check-scan check-xprop check-xprop-gates check-flat-timing check-view-timing check-slvt check-power \
@@ -150,13 +150,16 @@ POWER_LIMITS ?= --limit idle $(IDLE_LIMIT_PCT) --limit one_partition $(ONE_PARTI
 # the testbench's period alone, for the case in which it differs from the constraints'
 POWER_BENCH_PERIOD ?=
 
+# a stored report_power table in place of the tool's, for the case of a bad report
+POWER_REPORT ?=
+
 check-power: $(KIT_CELLS)
 	@status=0; \
 	for grade in $(CHECK_GRADES); do \
 	  $(call grade_settings,power); \
 	  ETB_GRADE=$$grade FLAT_TOP=etb FLAT_BLOCK=etb_hist FLAT_LIBS="$(call check_libs,TT)" \
 	  FLAT_NETLISTS="$(HIST_FINAL).v $(TOP_FINAL).v" FLAT_SPEF="$(TOP_FINAL).spef" FLAT_BLOCK_SPEF="$(HIST_FINAL).spef" \
-	  FLAT_SDC=constraints/etb.func.sdc POWER_MIN_COVERAGE_PCT=95 \
+	  FLAT_SDC=constraints/etb.func.sdc POWER_MIN_COVERAGE_PCT=95 POWER_REPORT="$(POWER_REPORT)" \
 	  $(PYTHON) scripts/power_ratio.py --out $(POWER_OUT)/$$grade --grade $$grade --period-ns $(or $(POWER_BENCH_PERIOD),$$period) \
 	    --top etb --netlist $(TOP_FINAL).v --netlist $(HIST_FINAL).v \
 	    --rtl $(GATE_MODEL) $(MACRO_MODELS) $(CHECK_RTL) $(BENCH_FILES) tests/power_harness.sv \
@@ -217,7 +220,14 @@ own-check-cases-ci:
 	@$(call expect_fail,$(PYTHON) scripts/ir_sum.py --grade 1300 --level tests/cases/ir_top_report.json tests/cases/ir_layout.def \
 	  --level tests/cases/ir_partition_missing.json tests/cases/ir_layout.def --scale $(IR_LOAD_SCALE) --limit-pct $(IR_LIMIT_PCT),ir_missing,cannot read the drop)
 
-own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-cases check-view-timing-cases check-bist-gates-case $(KIT_CELLS)
+# a report without the Clock row must fail the split, not read it as zero
+check-power-split-case: $(KIT_CELLS)
+	@mkdir -p $(CASES_OUT)
+	@! grep -q '^Clock ' tests/cases/power_report_no_clock.txt || { echo "FAIL case power_split: tests/cases/power_report_no_clock.txt has a Clock row"; exit 1; }
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power CHECK_GRADES=1300 POWER_OUT=$(CASES_OUT)/power_split \
+	  POWER_REPORT=tests/cases/power_report_no_clock.txt POWER_FULL=idle POWER_LIMITS="--limit one_partition $(ONE_PARTITION_LIMIT_PCT)",power_split,idle: report_power gives no Clock row)
+
+own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-cases check-view-timing-cases check-bist-gates-case check-power-split-case $(KIT_CELLS)
 	@$(PYTHON) tests/cases/cut_scan_chain.py --netlist $(HIST_FINAL).v --top etb_hist --chain 3 --pin SI --out $(CASES_OUT)/cut_chain.v
 	@$(call expect_fail,$(PYTHON) scripts/scan_chains.py --top etb_hist --netlist $(CASES_OUT)/cut_chain.v --cells $(KIT_CELLS) \
 	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CASES_OUT)/scan,scan,chain 3 has no successor)

@@ -10,6 +10,8 @@ import sys
 HARNESS = "power_harness"
 DESIGN_SCOPE = [HARNESS, "bench", "dut"]
 label = "power"
+SPLIT_PARTS = ("clock", "registers", "logic", "leakage")
+SPLIT_HEADINGS = {"clock": "clock network", "registers": "registers", "logic": "other logic", "leakage": "leakage"}
 
 
 def fail(message):
@@ -93,6 +95,30 @@ def simulate(arguments, test):
     return test, start, end, activity, received
 
 
+def read_split(text, test, log_path):
+    lines = re.findall(rf"^SPLIT {re.escape(test)} (.*)$", text, re.MULTILINE)
+    if len(lines) != 1:
+        fail(f"{test}: no split of the standard-cell power in {log_path}")
+    number = r"([0-9.eE+-]+)"
+    match = re.fullmatch(rf"clock {number} registers {number} logic {number} leakage {number} mW\s*", lines[0])
+    if not match:
+        fail(f"{test}: cannot read the split '{lines[0].strip()}' in {log_path}")
+    try:
+        return dict(zip(SPLIT_PARTS, (float(value) for value in match.groups())))
+    except ValueError:
+        fail(f"{test}: cannot read the split '{lines[0].strip()}' in {log_path}")
+
+
+def print_split(tests, power, split):
+    print("  split of the standard-cell power, mW and share of the run's total")
+    print(f"  {'run':<16}{'total':>9}" + "".join(f"{SPLIT_HEADINGS[part]:>16}" for part in SPLIT_PARTS))
+    for test in tests:
+        if power[test] <= 0:
+            fail(f"{test} power is {power[test]} mW")
+        cells = [f"{split[test][part]:.3f} {100.0 * split[test][part] / power[test]:5.1f}%" for part in SPLIT_PARTS]
+        print(f"  {test:<16}{power[test]:9.3f}" + "".join(f"{cell:>16}" for cell in cells))
+
+
 def main():
     global label
     parser = argparse.ArgumentParser()
@@ -130,6 +156,7 @@ def main():
 
     # power of each window
     power = {}
+    split = {}
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "activity_pins.py")
     for test, start, end, activity, window in runs:
         pins = os.path.join(arguments.out, f"{test}.pins.saif")
@@ -152,7 +179,10 @@ def main():
         if not match:
             fail(f"{test}: no power figure in {log_path}")
         power[test] = float(match.group(1))
+        split[test] = read_split(text, test, log_path)
         print(f"  {test}: {power[test]:.3f} mW standard cells over {end - start:.1f} ns ({window})")
+
+    print_split([test for test, _ in arguments.limit] + [arguments.full], power, split)
 
     full = power[arguments.full]
     if full <= 0:
