@@ -564,3 +564,90 @@ path, whose cells stand beside the new wires of CORE_RST's logic and gained thei
 and up to 4.7 ps of shift-mode hold from apb_rst_n
 into the pready register, which sits on the apb_clk leaf that gained the longest branch,
 both within the comparison's limits.
+
+
+Review of the 1.4 GHz derivative
+================================
+
+The 1.4 GHz derivative of release 2.0 (Colborne-ETB specification, section 1.4 GHz
+derivative) was reviewed against the requirements and the released specification,
+constraints and run records, with every budget recomputed at 0.714 ns. Rows D1 to D5 name
+the test or run that is to cover each one. The die is being built, and none of them has run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - D1
+     - The partition's page-ingest budget was the top's plus 85 ps for the north strip.
+       Release 1.4's top reads +12.3 ps on pg2_valid against 383 ps at 0.769 ns (run
+       etb_metal_1300-signoff-1) and its partition, release 1.3's, +26.9 ps on pg_valid
+       against 468 ps (run etb_hist_spare_1300-signoff-1), so the strip's buffer and wire
+       take 26.9 + 85 - 12.3 = 99.6 ps, and 58.9 + 85 - 44.3 = 99.6 ps at 0.833 ns. At
+       0.714 ns a partition that meets 441 ps with no slack leaves every ingest port of the
+       top at 85 - 99.6 = -14.6 ps.
+     - serious
+     - The partition's page ingest is 456 ps, the top's 356 ps plus 100 ps, and the strip's
+       path of at most 100 ps is named among the top's limiters.
+     - sign-off timing of the pgN paths at 0.714 ns in the partition and the top
+       (etb_hist_1400 and etb_1400), and the flat timing check on the same endpoints (make
+       own-checks-1400)
+     - planned, not yet run
+   * - D2
+     - The plan kept release 1.4's pin plan so that the chip's routing stays, then moved
+       apb_pwdata[1] into the APB group. A chip that keeps its routing ends that net where
+       the new die has no pin, so every CTRL write loads an undriven bit into CORE_RST,
+       which can hold the core in reset.
+     - serious
+     - Every pin keeps release 1.4's edge, layer and position with no exception.
+       apb_pwdata[1] keeps its south-west corner pin, with its input buffer beside the pin.
+     - the pin comparison of the top against release 1.4's LEF and of the partition against
+       release 1.3's (make check-pins-1400, scripts/pin_compare.py), and the CTRL tests of
+       the patched testbench on the new netlists
+     - planned, not yet run
+   * - D3
+     - The plan's limiters took 55 ps off each level's worst slack, but a port path loses
+       only about 28 ps, because its budget shrinks with the period. The top's real limiter
+       is the merge list's read data to the package-merge head register (+12.9 ps at
+       0.769 ns in run etb_spare_1300-signoff-1, about -42 ps at 0.714 ns), behind a 240 ps
+       list-macro read that no cell choice shortens, and bist_done to the top's BIST unit
+       reads about -42 ps flat.
+     - minor
+     - The specification lists the recorded paths moved to 0.714 ns, as estimates, and
+       states the macro read as a fixed part of the package-merge path.
+     - placed timing at SS before the clock tree, in a run record still to be written, and
+       each RTL patch naming its path from a timing report
+     - planned, not yet run
+   * - D4
+     - The plan asked for groups near the north strip's registers, but no group may stand in
+       the strip or the channels, so a strip register is at least 86.4 um from a legal
+       group (133.5 um in release 1.4, run own-checks-metal-1). The 37 registers there are
+       stage and canonical-code registers of the builder, which the strip does not need.
+     - minor
+     - No flip-flop of the top is placed in the north strip, which holds only the ingest
+       port buffers.
+     - the spacing check on both levels of release 2.0 (make check-spare-spacing-1400) and
+       a listing of the north strip's cells (make strip-cells-1400)
+     - planned, not yet run
+   * - D5
+     - CI reached 19 min 31 s only after three benches moved to make signoff (run
+       ci-metal-1). Release 2.0's bench at 0.714 ns (about 5 min) and the placement and
+       early runs of two new levels bring it to 25 min or more.
+     - minor
+     - Release 1.4's bench at 0.769 ns leaves CI for make signoff, and CI is timed again
+       with release 2.0 and recorded.
+     - the CI run record with release 2.0
+     - planned, not yet run
+
+The review also found these sound: the port budgets of 356, 287 and 321 ps at the top and
+343 ps in the partition, the port-skew limit of 35.7 ps, rst_n's 16 edges of 11.4 ns, the 27
+and 13 edges of a software reset, the drop scaled to about 2.10% at the top and 0.27% in the
+partition, and the stated macro draws. It took the time of the fourteen-configuration
+sign-off, about 3.7 hours, as an estimate and not as a failing case.

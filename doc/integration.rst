@@ -8,7 +8,10 @@ engine's row bus. It is a hardened block of 298.08 by 149.04 um with four histog
 partitions (etb_hist, instances u_hist0 to u_hist3) along its north edge and the
 table-building top in a band along its south edge. It comes in two speed grades on one
 layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200 channels (Colborne-ETB
-specification, section Speed grades).
+specification, section Speed grades). Release 2.0 adds a separate die at 1.4 GHz for
+DDR5-5600 channels, in the same slot and with the same outline and pins (section 1.4 GHz
+die). Apart from that section and the table of releases, this document describes release
+1.4's die.
 
 Release 1.4 is release 1.3 with a software core reset, CTRL.CORE_RST (Colborne-ETB
 interface, section Software core reset), built from the top's spare cells in metal alone
@@ -1107,6 +1110,131 @@ were not compared in this way. The clock-to-output of every view is its own corn
 written.
 
 
+1.4 GHz die
+===========
+
+Release 2.0 is a separate die for DDR5-5600 channels. Its clk runs at 1.4 GHz (0.714 ns),
+half the channel's 2.8 GHz command clock. Its function, register map, resets and boot
+sequence are release 1.4's, and both levels are laid out anew at 0.714 ns (Colborne-ETB
+specification, section 1.4 GHz derivative). The die is not yet released, and none of its
+results has been measured. The figures below are the specification's, and the results of
+release 2.0's sign-off will join them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Channel
+     - clk
+     - Die
+     - Sign-off configurations
+   * - DDR5-4800
+     - 1.2 GHz (0.833 ns)
+     - release 1.4's
+     - etb_metal, etb_hist_spare
+   * - DDR5-5200
+     - 1.3 GHz (0.769 ns)
+     - release 1.4's
+     - etb_metal_1300, etb_hist_spare_1300
+   * - DDR5-5600
+     - 1.4 GHz (0.714 ns)
+     - release 2.0's
+     - etb_1400, etb_hist_1400
+
+Slot, outline and pins
+----------------------
+
+The die takes release 1.4's slot, with its outline of 298.08 by 149.04 um and the
+partitions in their released places. Every signal pin keeps release 1.4's edge, layer and
+position with no exception, so a chip keeps its routing to the block, and a comparison of
+the two abstracts fails on any difference. apb_pwdata[1] therefore keeps its
+pin at the south-west corner (section Pins), where release 1.0 placed the pins that had no
+load, and its input buffer stands beside the pin, as every other input's does. A die that
+moved the pin would leave CTRL.CORE_RST's data undriven in a chip that keeps its routing.
+
+The bumps are those of section Supply. The top's grid gains metal where its drop peaks, so
+the supply pins are given by release 2.0's abstract.
+
+Clocks, budgets and resets
+--------------------------
+
+apb_clk, the shift mode, uncertainty and the loads and drivers of section Clocks and port
+budgets are unchanged. The top's budgets at 0.714 ns are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 14 20
+
+   * - Ports
+     - Clock
+     - Delay
+     - Budget
+   * - pgN_data, pgN_valid, pgN_last, and pgN_ready
+     - clk
+     - both
+     - 356 ps
+   * - tbl_ready, and tbl_data, tbl_valid, tbl_last
+     - clk
+     - both
+     - 287 ps
+   * - row_in_data, row_in_valid, and row_out_data, row_out_valid
+     - clk
+     - both
+     - 321 ps
+   * - rst_n, scan_en, scan_mode, scan_in[38:0], and scan_out[38:0]
+     - clk
+     - both
+     - 285.6 ps
+   * - apb_* (apb_rst_n included), scan_in[39] and scan_out[39]
+     - apb_clk
+     - both
+     - 4 ns
+
+The top's port registers must see their clock within 35.7 ps (5% of the period) of the
+mean arrival. The mean insertion delays are measured in release 2.0's sign-off. rst_n's
+minimum of 16 clk edges is 11.4 ns. A write pair to CTRL.CORE_RST 20 ns apart holds the
+core in reset for at least 27 clk edges, and for at least 13 when an APB reset cuts it
+short.
+
+For IR an enabled macro draws 1.75 mW (64x64), 2.34 mW (256x32) or 3.5 mW (256x64), which
+is 79.4 mW with all 40 enabled. The drop shares are 2.1% at the top and 0.3% in the
+partition. The scan chains keep their pins and clock domains, but they are stitched anew on
+the new placement, so test patterns written for release 1.4 do not apply.
+
+Hand-off views of the 1.4 GHz die
+---------------------------------
+
+``make handoff`` also writes the 1.4 GHz die's views of both levels, from the final
+databases build/etb_1400/7_eco and build/etb_hist_1400/7_eco, into build/handoff/etb_1400/
+and build/handoff/etb_hist_1400/. The files are named as in section Hand-off views, with
+NAME standing for etb or etb_hist, because the die's layouts keep those cell names so that
+the chip's netlist takes either die. The functional constraints come once, as
+NAME_1400.func.sdc, and the shift mode's as NAME.shift.sdc. These views have not been
+written yet.
+
+Spare groups of the 1.4 GHz die
+-------------------------------
+
+Both levels carry groups with the contents, tie-off and names of section Spare cells. They
+are placed with the logic, and every functional register of either level must lie within
+20 um of a whole group. At the top this can hold because the north strip holds no register
+(Colborne-ETB specification, section Spares, outline and grid at 1.4 GHz). A metal-only
+change follows the steps of section Metal-only changes. The tables below are generated from
+release 2.0's final databases by scripts/spare_groups.py --table and are regenerated rather
+than edited. The partition's groups are given in its own coordinates, as in section Spare
+cells.
+
+Partition groups of the 1.4 GHz die
+-----------------------------------
+
+.. include:: spare_groups_etb_hist_1400.rst
+
+Top groups of the 1.4 GHz die
+-----------------------------
+
+.. include:: spare_groups_etb_1400.rst
+
+
 Releases
 ========
 
@@ -1132,6 +1260,10 @@ Releases
    * - 1.4
      - 8c00bf2
      - Release 1.3 with CTRL.CORE_RST on the top, built from spare cells in metal alone.
+   * - 2.0
+     - not yet released
+     - Release 1.4's function laid out anew at 0.714 ns, a separate die for DDR5-5600
+       channels in release 1.4's slot, outline and pins.
 
 Each release is built from its own commit: ``git checkout 2284b24`` for release 1.1 (or
 722bac1 for release 1.0) in a clean clone and ``make signoff`` rebuild that release's

@@ -10,8 +10,9 @@ the table-building top, which sorts them, derives canonical Huffman code lengths
 finished table to the page encoder. The block is built in ASAP7 and runs at half the
 channel's command clock, so 32 bytes a cycle match the channel's bandwidth. It comes in two
 speed grades on one layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200
-channels (section Speed grades). It also carries the scan engine's 512-bit row bus from its
-west edge to its east edge.
+channels. Release 2.0 adds a 1.4 GHz derivative for DDR5-5600 channels, a die of its own
+with the same function, outline and pins (section Speed grades). The block also carries the
+scan engine's 512-bit row bus from its west edge to its east edge.
 
 The ports, registers and protocols are specified in Colborne-ETB interface, and the table
 algorithms in Colborne-ETB table algorithms.
@@ -180,82 +181,112 @@ Speed grades
 The block has two speed grades, which share one netlist and one layout, as one die is
 binned at two speeds. The 1.2 GHz grade serves DDR5-4800 channels and the 1.3 GHz grade
 DDR5-5200 channels, whose 2.6 GHz command clock it halves. The layout is implemented at
-0.769 ns, and the sign-off of each grade runs on that one layout. Each grade has its own
-sign-off configurations and its own design descriptions, which state its clk period, since
-the sign-off command runs the testbench at the period that the description states. The functional constraints of both
-levels take the grade from ETB_GRADE (1200 or 1300) and stop with an error without it.
+0.769 ns, and the sign-off of each grade runs on that one layout. Release 2.0 adds a
+1.4 GHz derivative for DDR5-5600 channels, whose 2.8 GHz command clock it halves. It is a
+separate die, laid out anew at 0.714 ns in release 1.4's outline and pin plan (section
+1.4 GHz derivative). DDR5-4800 and DDR5-5200 channels keep release 1.4's die, and
+DDR5-5600 channels use the 1.4 GHz die. Each grade and the derivative have their own
+sign-off configurations and their own design descriptions, which state the clk period,
+since the sign-off command runs the testbench at the period that the description states.
+The functional constraints of both levels take the grade from ETB_GRADE (1200, 1300 or
+1400) and stop with an error without it.
 
-Only clk's period and the figures below change with the grade. apb_clk, the shift mode,
-uncertainty, OCV, the corners, the routing layers, the outline, the power and SLVT targets,
-the drop limit of 3% per rail at 1.25 times full load, the minimum reset lengths in edges
-(section Minimum lengths) and every figure counted in cycles are the same at both.
+Only clk's period and the figures below differ between the two grades and the 1.4 GHz die.
+apb_clk, the shift mode, uncertainty, OCV, the corners, the routing layers, the outline, the
+power and SLVT targets, the drop limit of 3% per rail at 1.25 times full load and the
+minimum reset lengths in edges (section Minimum lengths) are the same for all three. Every
+figure counted in cycles is the same at both grades, and on the 1.4 GHz die as long as no
+RTL patch of release 2.0 changes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - 1.2 GHz
      - 1.3 GHz
+     - 1.4 GHz die
    * - channel
      - DDR5-4800
      - DDR5-5200
+     - DDR5-5600
+   * - layout implemented at
+     - 0.769 ns, shared
+     - 0.769 ns, shared
+     - 0.714 ns, its own
    * - clk period in func
      - 0.833 ns
      - 0.769 ns
+     - 0.714 ns
    * - nominal ingest, 32 bytes a cycle
      - 38.4 GB/s
      - 41.6 GB/s
+     - 44.8 GB/s
    * - sign-off configurations
      - etb, etb_hist
      - etb_1300, etb_hist_1300
+     - etb_1400, etb_hist_1400
    * - etb page ingest (pgN_data, pgN_valid, pgN_last, pgN_ready)
      - 415 ps
      - 383 ps
+     - 356 ps
    * - etb table link (tbl_data, tbl_valid, tbl_last, tbl_ready)
      - 335 ps
      - 309 ps
+     - 287 ps
    * - etb row bus (row_in_*, row_out_*)
      - 375 ps
      - 346 ps
+     - 321 ps
    * - etb rst_n, and scan ports on clk in func
      - 333 ps
      - 308 ps
+     - 285.6 ps
    * - etb_hist page ingest (pg_data, pg_valid, pg_last, pg_ready)
      - 500 ps
      - 468 ps
+     - 456 ps
    * - etb_hist count link, BIST lines and rst_n
      - 400 ps
      - 369 ps
+     - 343 ps
    * - etb_hist scan ports in func
      - 333 ps
      - 308 ps
+     - 285.6 ps
    * - port skew at the top's port registers, at most
      - 41.65 ps
      - 38.45 ps
+     - 35.7 ps
    * - static drop at full load, top
      - 2.0%
+     - 2.1%
      - 2.1%
    * - static drop at full load, partition
      - 0.4%
      - 0.3%
+     - 0.3%
    * - stated draw of an enabled macro, 64x64, 256x32 and 256x64
      - 1.5, 2.0 and 3.0 mW
      - 1.63, 2.17 and 3.25 mW
+     - 1.75, 2.34 and 3.5 mW
    * - longest table interval, 8,192 cycles
      - 6.82 us
      - 6.30 us
+     - 5.85 us
 
-The port budgets keep their share of the period, rounded to the picosecond (section Port
-budgets). The partition's page ingest budget adds the same 85 ps at both grades, because the
-north strip's buffer and its wire are a delay of the layout and do not scale. The port-skew
-limit is 5% of the period, so it shrinks too, and port registers take no useful skew at
-either grade. In release 1.0 the row-bus stage flops carried both the port skew and the
-tightest clock-pin slew (57.9 ps against 60 ps at TT and 32.9 ps of port skew in run
-etb-signoff-7). With the stages near the band's ends their leaves are short: the layout of
-both grades reads 28.8 ps of slew and 28.2 ps of port skew (runs etb-signoff-9 and
-etb_1300-signoff-1), and the layout's clock balancing holds every port register within
-30 ps of the mean on extracted wires.
+The port budgets keep their share of the period (section Port budgets). They are rounded to
+the picosecond, except the 40% budgets of the 1.4 GHz die, which are given exactly. The
+partition's page ingest budget adds the same 85 ps at both grades, because the north strip's
+buffer and its wire are a delay of the layout and do not scale. On the 1.4 GHz die it adds
+100 ps, the strip's delay as release 1.4's paths give it (section Page-ingest budget at
+1.4 GHz). The port-skew limit is 5% of the period, so it shrinks too, and port registers
+take no useful skew at either grade or on the 1.4 GHz die. In release 1.0 the row-bus stage
+flops carried both the port skew and the tightest clock-pin slew (57.9 ps against 60 ps at
+TT and 32.9 ps of port skew in run etb-signoff-7). With the stages near the band's ends
+their leaves are short: the layout of both grades reads 28.8 ps of slew and 28.2 ps of port
+skew (runs etb-signoff-9 and etb_1300-signoff-1), and the layout's clock balancing holds
+every port register within 30 ps of the mean on extracted wires.
 
 The drop shares still add to 2.4% at full load, which is 3% at 1.25 times full load.
 Dynamic power rises with the clock, by 8% from 1.2 to 1.3 GHz, and the drop with it. The
@@ -265,7 +296,9 @@ layout of both grades the top reads 1.95% (VDD) at 1.3 GHz and 1.80% at 1.2 GHz,
 partition 0.25% (VSS) and 0.23% (runs etb_1300-signoff-1, etb-signoff-9,
 etb_hist_1300-signoff-1 and etb_hist-signoff-9). The stated macro draws scale with the clock (1.5 mW x 13/12
 is 1.625 mW), and the top's drop takes each partition at the power of the partition's own
-sign-off run at the same grade.
+sign-off run at the same grade. On the 1.4 GHz die they scale by 14/12, rounded up (2.0 mW
+x 14/12 is 2.333 mW, stated as 2.34 mW), and its shares are the 1.3 GHz grade's (section
+Spares, outline and grid at 1.4 GHz).
 
 Timing at 1.3 GHz
 -----------------
@@ -347,6 +380,178 @@ periods.
 
 The whole sign-off runs of both grades (runs etb_hist-signoff-9, etb_hist_1300-signoff-1,
 etb-signoff-9 and etb_1300-signoff-1) gave the same figures.
+
+1.4 GHz derivative
+------------------
+
+Release 2.0 is the die for DDR5-5600 channels. Its clk runs at 1.4 GHz (0.714 ns), so 32
+bytes a cycle match the channel's 44.8 GB/s. The function is release 1.4's, EVENTS and
+CTRL.CORE_RST included. It is synthesized from copies of the RTL to which release 1.2's and
+release 1.4's patches are applied, the same sources that are release 1.4's reference for
+equivalence. Both levels are laid out anew at 0.714 ns in release 1.4's outline, a die of
+298.08 by 149.04 um with the partitions of 68.256 by 86.40 um in their released places (R0)
+and 6.048 um channels. Every signal pin keeps its released edge, layer and position, the
+top's as in release 1.4 and the partition's as in release 1.3, so that a chip keeps its
+slot, its bumps and its routing to the block. No figure of releases 1.1 to 1.4 changes.
+
+An RTL change that 0.714 ns needs is a further patch on the copies, with its reason from a
+placed or routed timing report. A patch keeps the function, the interface and the table
+interval within 8,192 cycles, and the patched testbench checks it. The released RTL and
+patches stay as they are.
+
+The configurations etb_hist_1400 and etb_1400 sign the die off, with design descriptions
+that state clk at 0.714 ns. They have no [frozen] table, because the layout is new, and
+their equivalence check compares the layout with the patched RTL. The bench figures, the
+power ratios and every other result at 0.714 ns are measured in release 2.0's sign-off.
+
+The minimum reset lengths in edges are those of section Minimum lengths. At 0.714 ns they
+give the figures below, derived from the period in the same way as in section Software core
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Figure at 0.714 ns
+     - Length
+   * - rst_n, 16 clk edges
+     - 11.4 ns, 1.4 ns over one APB period
+   * - fewest edges over one APB period, for STATUS.CORE_RESET and EVENTS
+     - 15 edges (10.71 ns)
+   * - CTRL.CORE_RST write pair, 1 for 20 ns (28.01 periods)
+     - 27 to 29 edges
+   * - write at the third edge of an APB reset, CORE_RST 1 for 10 ns (14.01 periods)
+     - 13 to 15 edges
+   * - fewest edges over two APB periods, for a poll of STATUS
+     - 29 edges
+   * - need of the reset tree and the clock gates
+     - 2 edges
+
+16 edges of rst_n still exceed one APB period, so the minimum stays 16 edges. A write pair
+gives at least 27 edges, over the minimum and over one APB period but not always over two,
+so software reads EVENTS to learn of a software reset, as on release 1.4's die. A write that
+an APB reset cuts short gives at least 13 edges, under the minimum but over the 2 edges that
+the tree and the gate latches need.
+
+Page-ingest budget at 1.4 GHz
+-----------------------------
+
+A page-ingest path runs from the top's pin through the north strip's input buffer and its
+wire to a partition's pin, and on to the partition's beat registers. The top times the whole
+path through the partition's timing view. The partition times its own part from an input
+delay of the top's budget plus the strip's allowance. The strip's delay is therefore the
+partition's slack plus the allowance, less the top's slack on the same path.
+
+Release 1.4 reads +12.3 ps at the top on pg2_valid against 383 ps at 0.769 ns (run
+etb_metal_1300-signoff-1), and its partition, which is release 1.3's, reads +26.9 ps on
+pg_valid against 468 ps (run etb_hist_spare_1300-signoff-1). The strip's buffer and wire
+thus take 26.9 + 85 - 12.3 = 99.6 ps. At 0.833 ns the same levels read +44.3 ps and
++58.9 ps (runs etb_metal-signoff-1 and etb_hist_spare-signoff-1), and 58.9 + 85 - 44.3 gives
+99.6 ps again.
+
+The allowance of 85 ps is thus 14.6 ps short at both grades, and the partition's slack
+covers it. At 0.714 ns a partition that met 356 + 85 = 441 ps with no slack would leave
+every ingest port of the top at 85 - 99.6 = -14.6 ps. The partition of the 1.4 GHz die
+therefore takes 356 + 100 = 456 ps. The strip's path, at most 100 ps from the top's pin to
+the partition's pin, is a limiter of the top.
+
+Timing at 1.4 GHz
+-----------------
+
+At 0.714 ns a path inside a level has 55 ps less than at 0.769 ns, and so has a path that
+crosses a partition boundary inside the block, timed flat. A path from a port of its level
+loses about 28 ps, because its budget shrinks with the period (383 to 356 ps at the top's
+ingest). The paths below limit the die. Each recorded slack comes from the latest release
+whose runs report that path. Each figure at 0.714 ns is an estimate, the recorded slack less
+the loss, and not a measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 24 24
+
+   * - Path, SS, func
+     - Recorded at 0.769 ns
+     - Release and run
+     - Estimate at 0.714 ns
+   * - tANS unit, arrive_index to item_length, flat
+     - +4.6 ps
+     - 1.4, metal-flat-1
+     - about -50 ps
+   * - merge list's read data to a package-merge head register, top
+     - +12.9 ps
+     - 1.3, etb_spare_1300-signoff-1
+     - about -42 ps
+   * - a partition's bist_done to the top's BIST unit, flat
+     - +13.0 ps
+     - 1.1, own-checks-4
+     - about -42 ps
+   * - pgN_valid through the north strip to the partition's pin, top
+     - +12.3 ps
+     - 1.4, etb_metal_1300-signoff-1
+     - about -16 ps until the partition meets 456 ps, then 100 ps less the strip's delay
+   * - lane read data to the reduction adder, partition
+     - +40.3 ps
+     - 1.1, etb_hist_1300-signoff-1
+     - about -15 ps
+   * - pg_valid to the beat registers, partition
+     - +26.9 ps
+     - 1.3, etb_hist_spare_1300-signoff-1
+     - about -1 ps at a budget of 441 ps, about -16 ps at 456 ps
+   * - lane's forwarded increment, macro read to macro write data, partition
+     - +55.5 ps
+     - 1.1, etb_hist_1300-signoff-1
+     - about +0.5 ps
+
+The two ingest rows are one path seen from each level. The partition's input delay shrinks
+by only 12 ps (468 to 456 ps) while the period shrinks by 55 ps, so the partition's part
+loses 43 ps, and the path as a whole misses by about 16 ps. The budget of 456 ps puts that
+miss in the partition, while the top holds its strip to 100 ps.
+
+The package-merge path starts with the merge list's read, the macro view's 218 ps with the
+10% derate of a typical-only view, 240 ps in all. No choice of cells shortens it, so it is
+a fixed part of that path, and the 42 ps must come from the logic between the read data and
+the head register, where each package's sum is formed.
+
+The levers are used in this order:
+
+* LVT and SLVT cells in synthesis and repair, within the target of 32% SLVT cells.
+* Placement, the floorplan and the clock tree.
+* RTL patches, each naming its path, with its reason from a placed or routed timing report.
+
+Placed timing at SS, with the scan flops, clock gates, spares, OCV and uncertainty in, must
+come within about 5% of the period (36 ps) before the clock tree is built. The slacks that
+the die reaches are measured in release 2.0's sign-off.
+
+Spares, outline and grid at 1.4 GHz
+-----------------------------------
+
+Both levels carry spare groups with release 1.3's contents, tie-off and names (section
+Spare cells). The layout is new, so the groups are placed with the logic before detailed
+placement at both levels, rather than on free sites of a finished layout. Every functional
+register of each level must lie within 20 um of a whole group, the top's included, and the
+number of groups at each level is the number that this rule needs (release 1.3's planner
+found 9 for the partition). No group stands in a halo, a placement blockage, a channel or
+the north strip, and the top's groups stand in the band.
+
+No flip-flop of the top is placed in the north strip, which holds only the ingest port
+buffers. Every register of the top therefore lies in the band, where groups may stand. In
+release 1.4 the strip held 37 stage and canonical-code registers of the builder, which the
+strip does not need, up to 133.5 um from a whole group (run own-checks-metal-1), since no
+group can stand closer than the band's edge, 86.4 um below the strip. Where a register still
+cannot be served, the floorplan or the placement changes, and this section states the
+choice and its reason.
+
+The partition keeps its outline of 68.256 by 86.40 um. Its cells grow with the faster clock,
+and its utilization is reported against the 52% from which the outline was derived (section
+Outline). The outline does not grow.
+
+The drop shares are the 1.3 GHz grade's, while dynamic power grows with the clock. Release
+1.4's top reads 1.95% (VDD) at 1.3 GHz, highest at staging macro 3 (288.9, 29.8 um) (run
+etb_metal_1300-signoff-1). Scaled by 14/13 that is an estimated 2.10%, the whole of the
+top's 2.1% share. The top's grid therefore gains metal where the sign-off drop map peaks, to
+close at 1.9% or less. The partition reads 0.25% (VSS) at 1.3 GHz (run
+etb_hist_spare_1300-signoff-1), an estimated 0.27% at 1.4 GHz, and must stay within its
+0.3%. The drops of both levels at 1.4 GHz are measured in release 2.0's sign-off.
 
 
 Resets
@@ -468,8 +673,9 @@ N clk periods, so N periods must exceed 10 ns at each grade.
 
 13 edges, which would do at 1.2 GHz, last 10.0 ns at 1.3 GHz and no longer exceed one APB
 period. The minimum stays 16 edges at both grades, with more than 2 ns to spare against the
-synchronizer's setup and hold. A core reset that STATUS polling must see for certain has to
-last more than two APB periods (Colborne-ETB interface, section APB).
+synchronizer's setup and hold. On the 1.4 GHz die 16 edges are 11.4 ns, 1.4 ns over one APB
+period (section 1.4 GHz derivative). A core reset that STATUS polling must see for certain
+has to last more than two APB periods (Colborne-ETB interface, section APB).
 
 apb_rst_n takes 2 edges in its synchronizer, apb_pready clears at edge 3 and the other
 registers at edge 4. What the APB unit sends into clk (BIST_REQ, and CORE_RST from release
@@ -1133,13 +1339,14 @@ Speed grades gives it in ps for each grade.
      - the APB fabric
    * - etb_hist
      - pg_data, pg_valid, pg_last, and pg_ready as output
-     - the top's budget plus 85 ps
+     - the top's budget plus 85 ps, or plus 100 ps on the 1.4 GHz die
      - the top's ingest budget and the north strip's buffer and its wire
    * - etb_hist
      - cnt_*, bist_*, rst_n
      - 48.0% of the period
      - a split of the period between the top and the partition (400 ps and 433 ps at
-       1.2 GHz, 369 ps and 400 ps at 1.3 GHz), with the tree balancing both ends
+       1.2 GHz, 369 ps and 400 ps at 1.3 GHz, 343 ps and 371 ps on the 1.4 GHz die), with
+       the tree balancing both ends
    * - etb_hist
      - scan_* in func
      - 40% of the period
@@ -1183,8 +1390,161 @@ testbench run at that period, against the same targets.
      - final netlist of each level
      - at most 32% of cells
 
-Leakage is the main idle term. SLVT is used only where timing needs it and the rest is RVT
-and LVT.
+At idle the standard-cell power is mostly the clock network. The partition, lane and top-unit
+clock gates are closed, but the tree up to them switches every cycle. The registers that stay
+on the running clk and apb_clk come next: the table builder's control state and counters,
+the BIST and reset control with their synchronizers, the row-bus valid stages, the
+partitions' ready and request flags and the APB registers. No other logic switches. Leakage is
+about 0.10 mW, 7% of idle, because SLVT is used only where timing needs it and the rest is RVT
+and LVT. At full load the other logic takes the largest share.
+
+The split below is from run power-split-1, which ran the power check on each release's final
+netlists at both grades. The clock network is report_power's Clock group, the registers its
+Sequential group and the other logic its Combinational group, each as internal plus switching
+power, and the leakage of all three groups is counted apart. Each share is of that run's
+standard-cell total. The macros are left out. The 1.4 GHz die of release 2.0 is not measured
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 10 16 14 14 14
+
+   * - Release
+     - Grade
+     - Run
+     - Total, mW
+     - Clock network
+     - Registers
+     - Other logic
+     - Leakage
+   * - 1.1
+     - 1.2 GHz
+     - idle
+     - 1.405
+     - 1.141 (81.2%)
+     - 0.160 (11.4%)
+     - 0.000 (0.0%)
+     - 0.104 (7.4%)
+   * - 1.1
+     - 1.2 GHz
+     - full load
+     - 34.182
+     - 7.634 (22.3%)
+     - 10.545 (30.8%)
+     - 15.914 (46.6%)
+     - 0.089 (0.3%)
+   * - 1.1
+     - 1.3 GHz
+     - idle
+     - 1.512
+     - 1.235 (81.7%)
+     - 0.173 (11.5%)
+     - 0.000 (0.0%)
+     - 0.104 (6.9%)
+   * - 1.1
+     - 1.3 GHz
+     - full load
+     - 37.017
+     - 8.268 (22.3%)
+     - 11.421 (30.9%)
+     - 17.239 (46.6%)
+     - 0.089 (0.2%)
+   * - 1.2
+     - 1.2 GHz
+     - idle
+     - 1.405
+     - 1.141 (81.2%)
+     - 0.160 (11.4%)
+     - 0.000 (0.0%)
+     - 0.104 (7.4%)
+   * - 1.2
+     - 1.2 GHz
+     - full load
+     - 34.183
+     - 7.634 (22.3%)
+     - 10.545 (30.8%)
+     - 15.914 (46.6%)
+     - 0.089 (0.3%)
+   * - 1.2
+     - 1.3 GHz
+     - idle
+     - 1.512
+     - 1.235 (81.7%)
+     - 0.173 (11.5%)
+     - 0.000 (0.0%)
+     - 0.104 (6.9%)
+   * - 1.2
+     - 1.3 GHz
+     - full load
+     - 37.019
+     - 8.268 (22.3%)
+     - 11.421 (30.9%)
+     - 17.240 (46.6%)
+     - 0.089 (0.2%)
+   * - 1.3
+     - 1.2 GHz
+     - idle
+     - 1.406
+     - 1.141 (81.2%)
+     - 0.160 (11.4%)
+     - 0.000 (0.0%)
+     - 0.104 (7.4%)
+   * - 1.3
+     - 1.2 GHz
+     - full load
+     - 34.186
+     - 7.635 (22.3%)
+     - 10.545 (30.8%)
+     - 15.916 (46.6%)
+     - 0.090 (0.3%)
+   * - 1.3
+     - 1.3 GHz
+     - idle
+     - 1.513
+     - 1.236 (81.7%)
+     - 0.173 (11.5%)
+     - 0.000 (0.0%)
+     - 0.104 (6.9%)
+   * - 1.3
+     - 1.3 GHz
+     - full load
+     - 37.022
+     - 8.270 (22.3%)
+     - 11.421 (30.8%)
+     - 17.242 (46.6%)
+     - 0.089 (0.2%)
+   * - 1.4
+     - 1.2 GHz
+     - idle
+     - 1.411
+     - 1.144 (81.1%)
+     - 0.163 (11.6%)
+     - 0.000 (0.0%)
+     - 0.104 (7.4%)
+   * - 1.4
+     - 1.2 GHz
+     - full load
+     - 34.196
+     - 7.639 (22.3%)
+     - 10.548 (30.8%)
+     - 15.919 (46.6%)
+     - 0.090 (0.3%)
+   * - 1.4
+     - 1.3 GHz
+     - idle
+     - 1.519
+     - 1.239 (81.5%)
+     - 0.177 (11.6%)
+     - 0.000 (0.0%)
+     - 0.104 (6.8%)
+   * - 1.4
+     - 1.3 GHz
+     - full load
+     - 37.033
+     - 8.274 (22.3%)
+     - 11.424 (30.8%)
+     - 17.245 (46.6%)
+     - 0.089 (0.2%)
 
 
 Design for test
