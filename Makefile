@@ -207,3 +207,7 @@ include metal/metal.mk
 include metal/checks.mk
 include metal/scripts.mk
 include metal/bench.mk
+include derivative/derivative.mk
+include derivative/designs.mk
+include derivative/pins.mk
+include derivative/bench.mk

@@ -1,0 +1,1 @@
+../../flow/etb/eco.tcl

@@ -1,0 +1,1 @@
+../../flow/etb_hist/clock.tcl

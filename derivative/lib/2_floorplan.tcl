@@ -1,0 +1,1 @@
+../../flow/lib/2_floorplan.tcl

@@ -1,0 +1,1 @@
+../../flow/lib/4_cts.tcl

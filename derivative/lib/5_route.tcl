@@ -1,0 +1,1 @@
+../../flow/lib/5_route.tcl

@@ -1,0 +1,1 @@
+../../flow/lib/6_finish.tcl

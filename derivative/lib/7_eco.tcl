@@ -1,0 +1,1 @@
+../../flow/lib/7_eco.tcl

@@ -1,0 +1,1 @@
+../../flow/lib/scan_stitch.tcl
