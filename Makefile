@@ -154,8 +154,9 @@ bumps: signoff/etb.bumps.toml
 
 # every level to GDS and its whole sign-off run at both grades, the partition first,
 # since the top's check of its levels reads the partition's run at the same grade, then
-# release 1.2's ECO on the top, release 1.3's spare cells on both levels and release 1.4's
-# metal-only change on the top, then the project's own checks on each release's layout.
+# release 1.2's ECO on the top, release 1.3's spare cells on both levels, release 1.4's
+# metal-only change on the top and release 2.0's 1.4 GHz die, then the project's own
+# checks on each release's layout.
 # All of them go ahead, and the target fails if any does. The sub-make is named through
 # a variable of its own, so that a dry run (make -n) prints these lines and runs none.
 SIGNOFF ?= signoff
@@ -165,7 +166,7 @@ signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds s
   $(BUILD)/etb_eco/etb.gds $(BUILD)/etb_eco/1_synth.v eco-sources \
   $(BUILD)/etb_hist_spare/etb_hist.gds $(foreach c,$(VIEW_CORNERS),$(BUILD)/etb_hist_spare/etb_hist.$(c).lib) \
   $(BUILD)/etb_hist_spare/etb_hist.lef $(BUILD)/etb_spare/etb.gds \
-  $(BUILD)/etb_metal/etb.gds $(BUILD)/etb_metal/1_synth.v metal-sources
+  $(BUILD)/etb_metal/etb.gds $(BUILD)/etb_metal/1_synth.v metal-sources derivative-layouts
 	@status=0; \
 	$(SIGNOFF) run signoff/etb_hist.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_hist_1300.toml || status=1; \
@@ -179,10 +180,13 @@ signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds s
 	$(SIGNOFF) run signoff/etb_spare_1300.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_metal.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_metal_1300.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_hist_1400.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_1400.toml || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks-eco || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks-spare || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks-metal || status=1; \
+	$(SIGNOFF_SUBMAKE) own-checks-1400 || status=1; \
 	exit $$status
 
 # the flow's part of continuous integration: the partition through global placement and its floorplan check
@@ -211,3 +215,4 @@ include derivative/derivative.mk
 include derivative/designs.mk
 include derivative/pins.mk
 include derivative/bench.mk
+include derivative/checks.mk

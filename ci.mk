@@ -5,14 +5,16 @@ comma := ,
 
 # the sign-off configurations read their files from build/, so these runs need BUILD=build
 CI_SIGNOFF := build/signoff/ci
-CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300 early-etb_hist early-etb
+CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300 \
+  function-etb_1400 early-etb_hist early-etb early-etb_hist_1400 early-etb_1400
 ifneq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error the sign-off configurations read build/, so run $(filter $(CI_GOALS),$(MAKECMDGOALS)) with BUILD=build)
 endif
 endif
 
-.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300 early-etb_hist early-etb ci-top-synth
+.PHONY: ci-function ci-equiv ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300 \
+  function-etb_1400 early-etb_hist early-etb ci-top-synth ci-place-1400 early-etb_hist_1400 early-etb_1400
 
 # $(1) configuration, $(2) output folder, $(3) what to judge. A run passes with exit 0
 # and a last line of SIGNOFF PASS, PARTIAL or OPEN.
@@ -51,18 +53,23 @@ function-etb_eco: eco-sources
 function-etb_eco_1300: eco-sources
 	$(call signoff_ci,signoff/etb_eco_1300.toml,$(CI_SIGNOFF)/etb_eco_1300.function,--only lock$(comma)design$(comma)bench)
 
-# release 1.4's bench on its patched copies with coverage, and at 0.769 ns; its mutants run
-# in make signoff
+# release 1.4's bench on its patched copies with coverage; its mutants run in make signoff
 function-etb_metal: metal-sources
 	$(call signoff_ci,signoff/etb_metal.toml,$(CI_SIGNOFF)/etb_metal.function,--only lock$(comma)design$(comma)bench$(comma)coverage)
 
 function-etb_metal_1300: metal-sources
 	$(call signoff_ci,signoff/etb_metal_1300.toml,$(CI_SIGNOFF)/etb_metal_1300.function,--only lock$(comma)design$(comma)bench)
 
-# CI runs the partition's bench, release 1.1's locked bench at 1.2 GHz and release 1.4's at
-# both grades. Release 1.1's at 1.3 GHz and release 1.2's at both grades took 8 of CI's 28
-# minutes (run ci-metal-1), so they run in make signoff only.
-ci-function: function-etb_hist function-etb function-etb_metal function-etb_metal_1300
+# Release 2.0's bench at 0.714 ns on its patched copies. The partition's configuration runs
+# the same twelve runs on the same copies, so CI runs them once, through the top's.
+function-etb_1400: derivative-sources
+	$(call signoff_ci,signoff/etb_1400.toml,$(CI_SIGNOFF)/etb_1400.function,--only lock$(comma)design$(comma)bench)
+
+# CI runs the partition's bench, release 1.1's locked bench at 1.2 GHz, release 1.4's at
+# 1.2 GHz and release 2.0's at 1.4 GHz. Release 1.1's at 1.3 GHz and release 1.2's at both
+# grades took 8 of CI's 28 minutes (run ci-metal-1), and release 1.4's at 1.3 GHz gave its
+# place to release 2.0's, so these run in make signoff only.
+ci-function: function-etb_hist function-etb function-etb_metal function-etb_1400
 
 # the placed partition against its RTL
 ci-equiv: equiv-etb_hist equiv-case-etb_hist
@@ -78,7 +85,48 @@ ci-top-synth: place-etb_hist
 early-etb: ci-top-synth
 	$(call signoff_ci,signoff/etb.toml,$(CI_SIGNOFF)/etb.early,--early $(BUILD)/etb/1_synth.v)
 
-ci-early: early-etb_hist early-etb
+# Release 2.0's levels through placement, the top on the partition's placed views. Their pins
+# are copied from release 1.3's partition abstract and release 1.4's top abstract, whose
+# layouts CI does not build. No release after 1.1 moved a pin, so CI copies them from the
+# abstracts of release 1.1's placed levels instead, the top's placed here for that alone.
+ci-place-1400: ci-top-synth
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory HIST_VIEW_STAGE=3_place etb_VIEW_STAGE=3_place \
+	  DERIVATIVE_HIST_VIEW_STAGE=3_place etb_hist_PIN_REFERENCE=$(BUILD)/etb_hist/etb_hist.lef etb_PIN_REFERENCE=$(BUILD)/etb/etb.lef \
+	  place-etb_hist_1400 place-etb_1400
+
+early-etb_hist_1400: ci-place-1400
+	$(call signoff_ci,signoff/etb_hist_1400.toml,$(CI_SIGNOFF)/etb_hist_1400.early,--early $(DERIVATIVE_HIST)/3_place.def)
+
+early-etb_1400: ci-place-1400
+	$(call signoff_ci,signoff/etb_1400.toml,$(CI_SIGNOFF)/etb_1400.early,--early $(DERIVATIVE_TOP)/3_place.def)
+
+ci-early: early-etb_hist early-etb early-etb_hist_1400 early-etb_1400
+
+# Floorplan and scan targets of release 2.0's placed levels, read as they stand. Unused
+# spare flops stand apart from the chains.
+FLOORPLAN_1400_OUT ?= $(BUILD)/checks_1400/floorplan
+.PHONY: check-etb_hist_1400 check-etb_1400 check-floorplan-1400-case ci-flow-1400
+
+# $(1) level, $(2) folder that holds its 3_place.odb, $(3) log
+derivative_floorplan_check = $(call derivative_env,$(1)) FLOW_BUILD=$(2) $(PNR) -log $(3) scripts/check_floorplan.tcl
+
+check-etb_hist_1400 check-etb_1400: check-%_1400:
+	@mkdir -p $(FLOORPLAN_1400_OUT)
+	@$(call derivative_floorplan_check,$*,$(derivative_build_$*),$(FLOORPLAN_1400_OUT)/$*.log) > /dev/null 2>&1 \
+	  || { grep -E "^  |FAIL|^Error" $(FLOORPLAN_1400_OUT)/$*.log | grep -v "^  chain"; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOORPLAN_1400_OUT)/$*.log
+
+# the placed partition with one spare flop clocked, so used, and on no chain
+check-floorplan-1400-case: CASES_OUT = $(FLOORPLAN_1400_OUT)/cases
+check-floorplan-1400-case:
+	@mkdir -p $(CASES_OUT)
+	@CASE_SOURCE=$(DERIVATIVE_HIST)/3_place.odb CASE_OUT=$(CASES_OUT)/used_spare/3_place.odb \
+	  $(PNR) -log $(CASES_OUT)/used_spare.log tests/cases/use_spare_clock.tcl > /dev/null 2>&1 \
+	  || { grep -E "^case|ERROR|^Error" $(CASES_OUT)/used_spare.log; echo "FAIL case floorplan_1400: no used spare made"; exit 1; }
+	@$(call expect_fail,$(call derivative_floorplan_check,etb_hist,$(CASES_OUT)/used_spare,$(CASES_OUT)/used_spare/check.log),floorplan_1400,scan: 1 faults)
+
+ci-flow-1400: ci-place-1400
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-etb_hist_1400 check-etb_1400 check-floorplan-1400-case
 
 # the 1.3 GHz design descriptions against their generator, and a stale one that it must refuse
 GRADED_DESIGNS := etb etb_hist etb_eco
@@ -125,7 +173,7 @@ ci-metal-configs:
 	  echo "PASS signoff/$$config.toml validates"; \
 	done
 
-ci: ci-function ci-equiv ci-early proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco \
+ci: ci-function ci-equiv ci-early ci-flow-1400 proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco \
   ci-spare-designs ci-spare-designs-case ci-metal-configs sim-cases-metal
 
 # writes the ECO's, the 1.3 GHz and the spare design descriptions anew from the release's

@@ -145,6 +145,32 @@ proc next_on_chain {net scan_out} {
   return ""
 }
 
+# An unused spare flop stands apart from the chains. It is found by its connections (every
+# input on a tie net, no load on its output), so that a used spare must be on a chain.
+proc on_tie_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT"} {
+      if {![on_tie_net $iterm]} { return 0 }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set problems {}
 set visited {}
 foreach chain $scan_chains {
@@ -185,8 +211,13 @@ foreach chain $scan_chains {
   puts "  chain $scan_in to $scan_out: $length flops"
 }
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![dict exists $visited [$inst getName]] && [unused_spare $inst]} {
+    incr spare_count
+    continue
+  }
   incr flop_count
   if {![dict exists $visited [$inst getName]]} {
     lappend problems "[$inst getName] is on no chain"
@@ -195,7 +226,11 @@ foreach inst [$block getInsts] {
 if {[llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]} {
   lappend problems "flops without scan remain"
 }
-verdict scan $problems " ($flop_count scan flops on [llength $scan_chains] chains)"
+set detail " ($flop_count scan flops on [llength $scan_chains] chains)"
+if {$spare_count} {
+  set detail " ($flop_count scan flops on [llength $scan_chains] chains, $spare_count unused spare flops apart)"
+}
+verdict scan $problems $detail
 
 if {$faults} {
   error "$faults floorplan and scan checks failed"

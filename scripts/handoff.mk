@@ -44,4 +44,41 @@ $(foreach b,$(BLOCKS),$(foreach g,$(GRADES),$(eval $(call handoff_sdc_rule,$(b),
 $(foreach b,$(BLOCKS),$(eval $(call handoff_sdc_rule,$(b),shift,)))
 $(foreach b,$(BLOCKS),$(eval $(call handoff_rules,$(b))))
 
-handoff: $(foreach b,$(BLOCKS),handoff-$(b))
+# Release 2.0's views of both levels, at its one grade, into a folder of their own with the
+# same file names. Its build folders and final databases are set in derivative/, which make
+# reads after this file, so the prerequisites below are expanded a second time.
+.SECONDEXPANSION:
+handoff_1400_dir_etb_hist = $(DERIVATIVE_HIST)
+handoff_1400_dir_etb = $(DERIVATIVE_TOP)
+handoff_1400_final_etb_hist = $(DERIVATIVE_HIST_FINAL)
+handoff_1400_final_etb = $(DERIVATIVE_TOP_FINAL)
+
+# $(1) block, $(2) mode, $(3) grade, or nothing for a mode that takes none
+define handoff_1400_sdc_rule
+$(HANDOFF)/$(1)_1400/$(1)$(if $(3),_$(3)).$(2).sdc: constraints/$(1).$(2).sdc $$$$(handoff_1400_final_$(1)).v $$$$(handoff_1400_final_$(1)).spef \
+  scripts/handoff_sdc.tcl $$$$(call derivative_hard_views,$(1))
+	@mkdir -p $$(dir $$@) $(HANDOFF)/logs
+	@env $(if $(3),ETB_GRADE=$(3),-u ETB_GRADE) HANDOFF_GRADE=$(or $(3),1400) HANDOFF_TOP=$(1) \
+	  HANDOFF_LIBS="$$(call derivative_corner_libs,$(1),SLOW,slow)" HANDOFF_NETLIST=$$(handoff_1400_final_$(1)).v \
+	  HANDOFF_SPEF=$$(handoff_1400_final_$(1)).spef HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	  $$(PNR) -log $(HANDOFF)/logs/$(1)_1400.$$(notdir $$@).log scripts/handoff_sdc.tcl > /dev/null 2>&1 \
+	  || { grep -E "FAIL|ERROR|^Error" $(HANDOFF)/logs/$(1)_1400.$$(notdir $$@).log | tail -5; exit 1; }
+	@grep "^PASS" $(HANDOFF)/logs/$(1)_1400.$$(notdir $$@).log
+	@test -s $$@
+endef
+
+define handoff_1400_rules
+.PHONY: handoff-$(1)_1400
+handoff-$(1)_1400: $$$$(handoff_1400_dir_$(1))/$(1).gds $$$$(handoff_1400_dir_$(1))/$(1).lef \
+  $(foreach c,$(VIEW_CORNERS),$$$$(handoff_1400_dir_$(1))/$(1).$(c).lib) $$$$(handoff_1400_final_$(1)).v $$$$(handoff_1400_final_$(1)).spef \
+  $(HANDOFF)/$(1)_1400/$(1)_1400.func.sdc $(HANDOFF)/$(1)_1400/$(1).shift.sdc
+	cp $$(handoff_1400_dir_$(1))/$(1).gds $$(handoff_1400_dir_$(1))/$(1).lef $(HANDOFF)/$(1)_1400/
+	cp $$(handoff_1400_final_$(1)).v $(HANDOFF)/$(1)_1400/$(1).v
+	$$(foreach pair,$(handoff_corners),cp $$(handoff_1400_dir_$(1))/$(1).$$(word 1,$$(subst :, ,$$(pair))).lib $(HANDOFF)/$(1)_1400/$(1).$$(word 2,$$(subst :, ,$$(pair))).lib &&) true
+	$$(foreach pair,$(handoff_corners),cp $$(handoff_1400_final_$(1)).spef $(HANDOFF)/$(1)_1400/$(1).$$(word 2,$$(subst :, ,$$(pair))).spef &&) true
+endef
+$(foreach b,$(BLOCKS),$(eval $(call handoff_1400_sdc_rule,$(b),func,1400)))
+$(foreach b,$(BLOCKS),$(eval $(call handoff_1400_sdc_rule,$(b),shift,)))
+$(foreach b,$(BLOCKS),$(eval $(call handoff_1400_rules,$(b))))
+
+handoff: $(foreach b,$(BLOCKS),handoff-$(b) handoff-$(b)_1400)
