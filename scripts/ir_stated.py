@@ -69,14 +69,19 @@ def read_json(path):
         fail(f"cannot read {path}: {error}")
 
 
-def number(text, what):
+def number(text, what, floor=0.0):
     try:
         value = float(text)
     except (TypeError, ValueError):
         fail(f"cannot read {what} from {text!r}")
-    if value != value or value < 0:
+    if value != value or value < floor:
         fail(f"{what} is {text!r}")
     return value
+
+
+# The power report's internal power of a cell can come out a rounding step below zero
+# (-7.8e-16 W on one AND2 of release 2.0's top); a part under -1 fW is still refused.
+POWER_PART_FLOOR_W = -1e-15
 
 
 # the specification's part of a configuration: the one locked limits file that it includes
@@ -156,7 +161,7 @@ class Level:
                     if len(fields) != len(POWER_COLUMNS):
                         fail(f"{path} line {line} has {len(fields)} fields")
                     name, cell = fields[0], fields[1]
-                    parts = [number(value, f"{path} line {line}") for value in fields[2:5]]
+                    parts = [number(value, f"{path} line {line}", POWER_PART_FLOOR_W) for value in fields[2:5]]
                     total = number(fields[5], f"{path} line {line}")
                     if abs(sum(parts) - total) > 1e-6 * max(total, 1e-9) + 1e-15:
                         fail(f"{path} line {line}: the parts of {name} do not add up to its total")
