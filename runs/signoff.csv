@@ -45,6 +45,29 @@ etb_1300,setup_slack_ns,0.012858
 etb_1300,synth_cells,19281
 etb_1300,timed_endpoints,21064
 etb_1300,wire_length_um,460891
+etb_1400,bench_build_canon_cycles,259
+etb_1400,bench_build_cycles,7379
+etb_1400,bench_build_package_merge_cycles,5004
+etb_1400,bench_build_sort_cycles,1830
+etb_1400,bench_build_tans_cycles,286
+etb_1400,bench_page_gap_cycles,263
+etb_1400,bench_power_window_end_ns,17493.4
+etb_1400,bench_power_window_start_ns,358.071
+etb_1400,bench_table_interval_cycles,7383
+etb_1400,bench_table_out_cycles,286
+etb_1400,cell_area_um2,4124.06
+etb_1400,core_area_um2,43464.7
+etb_1400,die_area_um2,44425.8
+etb_1400,excepted_endpoints,148
+etb_1400,exceptions,12
+etb_1400,hold_slack_ns,0.009903
+etb_1400,max_delays_ns,10.714
+etb_1400,period_ns,0.714
+etb_1400,power_mw,289.611
+etb_1400,setup_slack_ns,0.012857
+etb_1400,synth_cells,19454
+etb_1400,timed_endpoints,21080
+etb_1400,wire_length_um,485525
 etb_eco,bench_build_canon_cycles,259
 etb_eco,bench_build_cycles,7379
 etb_eco,bench_build_package_merge_cycles,5004
@@ -135,6 +158,28 @@ etb_hist_1300,setup_slack_ns,0.026421
 etb_hist_1300,synth_cells,7712
 etb_hist_1300,timed_endpoints,5916
 etb_hist_1300,wire_length_um,49071.9
+etb_hist_1400,bench_build_canon_cycles,259
+etb_hist_1400,bench_build_cycles,7379
+etb_hist_1400,bench_build_package_merge_cycles,5004
+etb_hist_1400,bench_build_sort_cycles,1830
+etb_hist_1400,bench_build_tans_cycles,286
+etb_hist_1400,bench_page_gap_cycles,263
+etb_hist_1400,bench_power_window_end_ns,17493.4
+etb_hist_1400,bench_power_window_start_ns,358.071
+etb_hist_1400,bench_table_interval_cycles,7383
+etb_hist_1400,bench_table_out_cycles,286
+etb_hist_1400,cell_area_um2,1105.95
+etb_hist_1400,core_area_um2,5567.93
+etb_hist_1400,die_area_um2,5897.32
+etb_hist_1400,excepted_endpoints,0
+etb_hist_1400,exceptions,4
+etb_hist_1400,hold_slack_ns,0.013686
+etb_hist_1400,period_ns,0.714
+etb_hist_1400,power_mw,54.3081
+etb_hist_1400,setup_slack_ns,0.007616
+etb_hist_1400,synth_cells,7742
+etb_hist_1400,timed_endpoints,5916
+etb_hist_1400,wire_length_um,48079.5
 etb_hist_spare,bench_build_canon_cycles,259
 etb_hist_spare,bench_build_cycles,7379
 etb_hist_spare,bench_build_package_merge_cycles,5004
