@@ -397,6 +397,42 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,078 um2
+   * - derivative-flow-1
+     - etb_hist
+     - release 2.0 at 0.714 ns, flow to 7_eco, before sign-off
+     - +10.2 ps
+     - 0
+     - +13.6 ps
+     - 0
+     - 0
+     - 1,106 um2
+   * - derivative-flow-1
+     - etb
+     - release 2.0 at 0.714 ns, flow to 7_eco; first passes -4.5 to -26.1 ps
+     - +8.9 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 4,124 um2
+   * - etb_hist_1400-signoff-1
+     - etb_hist
+     - release 2.0, the 1.4 GHz die, sign-off with --record, PASS
+     - +7.6 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - 0
+     - 1,106 um2
+   * - etb_1400-signoff-1
+     - etb
+     - release 2.0 with the grid of derivative-grid-1, sign-off with --record, PASS
+     - +12.9 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 4,124 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -447,3 +483,16 @@ runs/clean-signoff-6.rst).
 Run ci-metal-1 timed CI with release 1.4 in clean clones: 27 min 42 s with seven function
 checks, then 19 min 31 s once release 1.1's bench at 1.3 GHz and release 1.2's were left to
 make signoff (record runs/ci-metal-1.rst).
+Run power-split-1 split the power check's figures into clock network, registers, other
+logic and leakage on every released layout at both grades (record runs/power-split-1.rst).
+Run clean-signoff-7 rebuilt releases 1.1 to 1.4 from a clean checkout of commit ae6d2de,
+whose constraints gained the 1.4 GHz die's case, with byte-identical GDS, and signed off all
+twelve configurations in 157 minutes; only the top's spacing rule failed, as listed (record
+runs/clean-signoff-7.rst).
+Run derivative-bench-1 ran release 2.0's bench at 0.714 ns on the RTL (record
+runs/derivative-bench-1.rst). Run derivative-flow-1 laid out both levels of the 1.4 GHz die
+and closed them in the flow after the top's clock tree was traced and changed (record
+runs/derivative-flow-1.rst), and run derivative-grid-1 gave the top's grid metal where the
+drop peaked (record runs/derivative-grid-1.rst). Runs etb_hist_1400-signoff-1 and
+etb_1400-signoff-1 sign off release 2.0, and run own-checks-1400-1 ran the project's checks
+on it (record runs/derivative-signoff-1.rst).
