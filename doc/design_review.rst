@@ -572,8 +572,7 @@ Review of the 1.4 GHz derivative
 The 1.4 GHz derivative of release 2.0 (Colborne-ETB specification, section 1.4 GHz
 derivative) was reviewed against the requirements and the released specification,
 constraints and run records, with every budget recomputed at 0.714 ns. Rows D1 to D5 name
-the test or run that is to cover each one. The die is being built, and none of them has run
-yet.
+the test or run that covers each one, and the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +598,8 @@ yet.
      - sign-off timing of the pgN paths at 0.714 ns in the partition and the top
        (etb_hist_1400 and etb_1400), and the flat timing check on the same endpoints (make
        own-checks-1400)
-     - planned, not yet run
+     - passed: +19.5 ps at the top on pgN_valid and +45.3 ps in the partition (run
+       derivative-signoff-1)
    * - D2
      - The plan kept release 1.4's pin plan so that the chip's routing stays, then moved
        apb_pwdata[1] into the APB group. A chip that keeps its routing ends that net where
@@ -611,7 +611,8 @@ yet.
      - the pin comparison of the top against release 1.4's LEF and of the partition against
        release 1.3's (make check-pins-1400, scripts/pin_compare.py), and the CTRL tests of
        the patched testbench on the new netlists
-     - planned, not yet run
+     - passed: 123 and 1,530 pins equal; twelve runs on both final netlists (run
+       derivative-signoff-1)
    * - D3
      - The plan's limiters took 55 ps off each level's worst slack, but a port path loses
        only about 28 ps, because its budget shrinks with the period. The top's real limiter
@@ -622,9 +623,9 @@ yet.
      - minor
      - The specification lists the recorded paths moved to 0.714 ns, as estimates, and
        states the macro read as a fixed part of the package-merge path.
-     - placed timing at SS before the clock tree, in a run record still to be written, and
-       each RTL patch naming its path from a timing report
-     - planned, not yet run
+     - placed timing at SS before the clock tree (run derivative-flow-1), and each RTL
+       patch naming its path from a timing report
+     - passed: placed +43.5 and +52.2 ps; no RTL patch was needed
    * - D4
      - The plan asked for groups near the north strip's registers, but no group may stand in
        the strip or the channels, so a strip register is at least 86.4 um from a legal
@@ -635,7 +636,7 @@ yet.
        port buffers.
      - the spacing check on both levels of release 2.0 (make check-spare-spacing-1400) and
        a listing of the north strip's cells (make strip-cells-1400)
-     - planned, not yet run
+     - passed: worst 16.36 and 19.58 um; no register in the strip (run own-checks-1400-1)
    * - D5
      - CI reached 19 min 31 s only after three benches moved to make signoff (run
        ci-metal-1). Release 2.0's bench at 0.714 ns (about 5 min) and the placement and

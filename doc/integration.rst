@@ -1116,9 +1116,10 @@ written.
 Release 2.0 is a separate die for DDR5-5600 channels. Its clk runs at 1.4 GHz (0.714 ns),
 half the channel's 2.8 GHz command clock. Its function, register map, resets and boot
 sequence are release 1.4's, and both levels are laid out anew at 0.714 ns (Colborne-ETB
-specification, section 1.4 GHz derivative). The die is not yet released, and none of its
-results has been measured. The figures below are the specification's, and the results of
-release 2.0's sign-off will join them.
+specification, section 1.4 GHz derivative). Both levels sign off at 0.714 ns (runs
+etb_hist_1400-signoff-1 and etb_1400-signoff-1), and the project's checks pass on them (run
+own-checks-1400-1). The die is not released yet: make signoff of all fourteen
+configurations from a clean checkout has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -1147,13 +1148,16 @@ Slot, outline and pins
 The die takes release 1.4's slot, with its outline of 298.08 by 149.04 um and the
 partitions in their released places. Every signal pin keeps release 1.4's edge, layer and
 position with no exception, so a chip keeps its routing to the block, and a comparison of
-the two abstracts fails on any difference. apb_pwdata[1] therefore keeps its
+the two abstracts fails on any difference (make check-pins-1400: both levels equal to the
+released abstracts, 123 and 1,530 pins). apb_pwdata[1] therefore keeps its
 pin at the south-west corner (section Pins), where release 1.0 placed the pins that had no
 load, and its input buffer stands beside the pin, as every other input's does. A die that
 moved the pin would leave CTRL.CORE_RST's data undriven in a chip that keeps its routing.
 
-The bumps are those of section Supply. The top's grid gains metal where its drop peaks, so
-the supply pins are given by release 2.0's abstract.
+The bumps are those of section Supply. The top's grid gains metal below M8 where its drop
+peaked, and its M8 and M9 stay as released, so the supply pins are release 1.4's too. The
+top reads 1.84% (VDD) and 1.92% (VSS) of static drop at full load and the partition 0.23%
+and 0.27%, within shares of 2.1% and 0.3%.
 
 Clocks, budgets and resets
 --------------------------
@@ -1191,7 +1195,8 @@ budgets are unchanged. The top's budgets at 0.714 ns are these:
      - 4 ns
 
 The top's port registers must see their clock within 35.7 ps (5% of the period) of the
-mean arrival. The mean insertion delays are measured in release 2.0's sign-off. rst_n's
+mean arrival. At SS, clk reaches the top's port registers at a mean of 427 ps, the farthest
+12.3 ps from it, and apb_clk at 102 ps (run etb_1400-signoff-1). rst_n's
 minimum of 16 clk edges is 11.4 ns. A write pair to CTRL.CORE_RST 20 ns apart holds the
 core in reset for at least 27 clk edges, and for at least 13 when an APB reset cuts it
 short.
@@ -1209,8 +1214,8 @@ databases build/etb_1400/7_eco and build/etb_hist_1400/7_eco, into build/handoff
 and build/handoff/etb_hist_1400/. The files are named as in section Hand-off views, with
 NAME standing for etb or etb_hist, because the die's layouts keep those cell names so that
 the chip's netlist takes either die. The functional constraints come once, as
-NAME_1400.func.sdc, and the shift mode's as NAME.shift.sdc. These views have not been
-written yet.
+NAME_1400.func.sdc, with clk at 714 ps, and the shift mode's as NAME.shift.sdc. The SPEF
+is the flow's extraction, one file for each corner as in section Hand-off views.
 
 Spare groups of the 1.4 GHz die
 -------------------------------

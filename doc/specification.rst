@@ -351,35 +351,46 @@ periods.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - 0.833 ns
      - 0.769 ns
+     - 0.714 ns
    * - FIGURE table_interval_cycles (limit 8,192)
      - 7,383 (6.15 us)
      - 7,383 (5.68 us)
+     - 7,383 (5.27 us)
    * - FIGURE build_cycles
+     - 7,379
      - 7,379
      - 7,379
    * - FIGURE table_out_cycles
      - 285
      - 285
+     - 286
    * - FIGURE page_gap_cycles
+     - 263
      - 263
      - 263
    * - sustained ingest, 31.75 bytes a cycle (section Throughput)
      - 38.1 GB/s
      - 41.3 GB/s
+     - 44.5 GB/s
    * - power window of the workload run, 23,999 cycles
      - 405.254 to 20,396.421 ns
      - 379.501 to 18,834.732 ns
+     - 358.071 to 17,493.357 ns
    * - BIST_ACK seen after the request is written, from idle
      - 2,790 ns
      - 2,570 ns
+     - 2,390 ns
 
 The whole sign-off runs of both grades (runs etb_hist-signoff-9, etb_hist_1300-signoff-1,
-etb-signoff-9 and etb_1300-signoff-1) gave the same figures.
+etb-signoff-9 and etb_1300-signoff-1) gave the same figures. The column of 0.714 ns is
+release 2.0's, from its sign-off runs (etb_hist_1400-signoff-1 and etb_1400-signoff-1),
+with the acknowledge time from run derivative-bench-1. table_out_cycles is a mean over a
+random tbl_ready pattern, and moves by a cycle with the period.
 
 1.4 GHz derivative
 ------------------
@@ -401,8 +412,8 @@ patches stay as they are.
 
 The configurations etb_hist_1400 and etb_1400 sign the die off, with design descriptions
 that state clk at 0.714 ns. They have no [frozen] table, because the layout is new, and
-their equivalence check compares the layout with the patched RTL. The bench figures, the
-power ratios and every other result at 0.714 ns are measured in release 2.0's sign-off.
+their equivalence check compares the layout with the patched RTL. Release 2.0 needed no
+RTL patch, and its bench figures are those of section Bench figures at each grade.
 
 The minimum reset lengths in edges are those of section Minimum lengths. At 0.714 ns they
 give the figures below, derived from the period in the same way as in section Software core
@@ -519,8 +530,48 @@ The levers are used in this order:
 * RTL patches, each naming its path, with its reason from a placed or routed timing report.
 
 Placed timing at SS, with the scan flops, clock gates, spares, OCV and uncertainty in, must
-come within about 5% of the period (36 ps) before the clock tree is built. The slacks that
-the die reaches are measured in release 2.0's sign-off.
+come within about 5% of the period (36 ps) before the clock tree is built.
+
+The die met 0.714 ns with release 1.4's RTL, so no RTL patch was made. Placement repairs
+setup on estimated wires, since the placed top missed by 86 to 122 ps without it, and then
+reads +43.5 ps in the partition and +52.2 ps at the top. The top's clock tree may stand its
+buffers up to 100 um apart, as release 1.4's tree did: kept to 25 um, the tree on the 1.4 GHz
+placement grew 9 to 18 levels deep with 120 ps more insertion delay and twice the hold
+buffers, and their crowding cost setup after routing (run derivative-flow-1). The limiters
+read as below at SS on the final layouts, each level timed alone on its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path, SS, func, at 0.714 ns
+     - Estimate
+     - Release 2.0
+   * - tANS unit, arrive_index to item_length, top
+     - about -50 ps
+     - +12.3 ps
+   * - merge list's read data to a package-merge head register, top
+     - about -42 ps
+     - +15.6 ps
+   * - into the top's BIST unit, bist_done among its inputs, top
+     - about -42 ps
+     - +13.9 ps
+   * - pgN_valid through the north strip to the partition's pin, top
+     - about -16 ps
+     - +19.5 ps
+   * - lane read data to the reduction tree, partition
+     - about -15 ps
+     - +28.9 ps
+   * - lane's forwarded increment, partition
+     - about +0.5 ps
+     - +45.6 ps
+   * - pg_valid to the ingest state and beat registers, partition
+     - about -16 ps
+     - +45.3 ps
+
+Sign-off reads +7.6 ps of setup in the partition and +12.9 ps at the top, and flat timing
+across the hierarchy +9.3 ps (runs etb_hist_1400-signoff-1, etb_1400-signoff-1 and
+own-checks-1400-1). Hold reads +13.7 ps and +9.9 ps at FF, and +11.4 ps flat.
 
 Spares, outline and grid at 1.4 GHz
 -----------------------------------
@@ -551,7 +602,21 @@ etb_metal_1300-signoff-1). Scaled by 14/13 that is an estimated 2.10%, the whole
 top's 2.1% share. The top's grid therefore gains metal where the sign-off drop map peaks, to
 close at 1.9% or less. The partition reads 0.25% (VSS) at 1.3 GHz (run
 etb_hist_spare_1300-signoff-1), an estimated 0.27% at 1.4 GHz, and must stay within its
-0.3%. The drops of both levels at 1.4 GHz are measured in release 2.0's sign-off.
+0.3%.
+
+The top's grid keeps release 1.4's M8 and M9, and so its supply pins. Its band's M5 pairs
+stand 0.9 um further east, so that two pairs of each net cross the rows between the list
+and table macros, two more M5 pairs stand over each staging macro, and partition 0's south
+part has the dense M7 of its north part (run derivative-grid-1). With release 1.4's grid the
+top read 1.90% (VDD) and 2.18% (VSS) at 1.4 GHz; with these it reads 1.84% and 1.92%, within
+the 2.1% share but 0.02 points over the aim of 1.9%, at the west end of the band's top rows
+between staging macro 1 and the merge list. The partition reads 0.23% and 0.27% (runs
+etb_1400-signoff-1 and etb_hist_1400-signoff-1).
+
+The partition holds 11 groups and the top 40, every functional register within 16.36 um of
+a whole group in the partition and within 19.58 um at the top (run own-checks-1400-1). The
+partition's utilization is 53.5% with its spares and 53.1% without, against the 52% of the
+outline's derivation.
 
 
 Resets
@@ -1402,8 +1467,8 @@ The split below is from run power-split-1, which ran the power check on each rel
 netlists at both grades. The clock network is report_power's Clock group, the registers its
 Sequential group and the other logic its Combinational group, each as internal plus switching
 power, and the leakage of all three groups is counted apart. Each share is of that run's
-standard-cell total. The macros are left out. The 1.4 GHz die of release 2.0 is not measured
-yet.
+standard-cell total. The macros are left out. The 1.4 GHz die of release 2.0 comes from run
+own-checks-1400-1, on its own layouts at 0.714 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1545,6 +1610,22 @@ yet.
      - 11.424 (30.8%)
      - 17.245 (46.6%)
      - 0.089 (0.2%)
+   * - 2.0
+     - 1.4 GHz
+     - idle
+     - 1.822
+     - 1.506 (82.7%)
+     - 0.190 (10.5%)
+     - 0.000 (0.0%)
+     - 0.126 (6.9%)
+   * - 2.0
+     - 1.4 GHz
+     - full load
+     - 40.598
+     - 8.908 (21.9%)
+     - 12.487 (30.8%)
+     - 19.092 (47.0%)
+     - 0.110 (0.3%)
 
 
 Design for test

@@ -537,6 +537,43 @@ edge.
 Coverage and mutants of the patched bench are the sign-off command's (runs
 etb_metal-signoff-1, in CI with coverage, and make signoff with mutants).
 
+1.4 GHz die
+===========
+
+Release 2.0 runs release 1.4's patched bench at 0.714 ns on copies in build/etb_1400, with a
+patch of its own (derivative/etb_tb.patch) that raises reset_core's watchdog from 80,000 to
+120,000 clk cycles. Most of that run waits on apb_clk, so it takes more clk cycles at a
+shorter period: it ended at clk 80,528 at 0.714 ns and stopped on the old limit (run
+derivative-bench-1). No other run or check changed. Its two configurations take design
+descriptions written by scripts/derivative_design.py, checked in CI with a stale case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Check
+     - Content
+     - Run
+   * - the twelve runs on the RTL
+     - all pass at 0.714 ns, with the figures of the specification's section Bench figures
+       at each grade
+     - derivative-bench-1, etb_1400-signoff-1
+   * - the twelve runs on both final netlists
+     - all pass in four states; the shortest write pair holds the core 28 to 29 clk edges,
+       and 14 when an APB reset cuts it
+     - derivative-signoff-1
+   * - release 1.4's five bad designs
+     - each caught by the same run and message as at 1.2 and 1.3 GHz (make sim-cases-1400)
+     - derivative-bench-1
+   * - rst_n at 16 edges, and at 13
+     - 200 of 200 pulses captured at 16 edges; at 13 edges (9.3 ns) some go unseen, so the
+       case fails as it must
+     - derivative-bench-1
+
+The margins of the other runs against their watchdogs at 0.714 ns are 24% to 46%, but
+reset_sweep's is 7.9%: it is partly paced by apb_clk too, and would reach its limit near a
+clk period of 0.62 ns.
+
 Not checked
 ===========
 

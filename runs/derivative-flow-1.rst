@@ -14,7 +14,8 @@ Placement
 Spare groups with release 1.3's contents and names are planned over the globally placed
 registers at a reach of 16 um, set down as locked two-row blocks on free sites and legalized
 with the logic. The partition took 11 groups in one round, the top 41 in two rounds (40,
-then 1 for a register that legalization left at 20.1 um). Every group stays within 4.54 um
+then 1 for a register that legalization left at 20.1 um); on the final layout, with the grid
+of run derivative-grid-1, the top took 40 in one round. Every group stays within 4.54 um
 (width plus height). A soft blockage keeps global placement out of the north strip, which
 holds no register of the top. The placed top missed by 86 to 122 ps before any timing
 repair, on the builder's paths into the list macros, against 5% of the period (36 ps), so
