@@ -77,4 +77,19 @@ offset of 2.0 um the stage ended at -39.1 ps, and in one earlier form of the flo
 repair inserted about 1,040 buffers after routing, whose incremental route took a 32 um
 connection round 330 um.
 
-Sign-off's reading of the changed grid is in run etb_1400-signoff-1.
+Sign-off on the changed grid
+----------------------------
+
+Run etb_1400-signoff-1 read 1.84% (VDD) and 1.92% (VSS) on the layout with these changes:
+within the 2.1% share, but over the aim of 1.9% by 0.02 points on VSS, at the west end of the
+band's top rows between staging macro 1 and the merge list (89.4, 50.8 um), where the rails
+begin at the macro's halo and run about 5 um to the band's first VSS strap.
+
+A further form was tried in a copy and not taken: an M5 pair 0.4 um outside each side of a
+band macro's halo, wherever the band's own pairs stand more than 1 um away (10 pairs; the
+router's grid joins them to the rails and to M6). signoff --only power,ir with its own --out
+read 1.70% on VSS, but 2.10% on VDD, whose peak moved to a cluster of repair buffers between
+the sort list and the first table macro (146.3, 6.8 um), which the new layout's placement
+made; and the layout missed setup by 28 ps after its ECO stage (-7.3 ps before it). The
+peaks follow the placement of repair buffers as much as the grid, so the aim is listed open
+in the README with these three readings (released grid, this grid, the halo pairs).

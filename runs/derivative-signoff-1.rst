@@ -143,6 +143,13 @@ in 3 min 17 s, and every one passed (run own-checks-1400-1).
      - both levels equal to the released abstracts in outline, edge, layer and every shape,
        123 and 1,530 pins
 
+make own-check-cases-1400 then ran the new checks' bad inputs on the same layouts, and each
+failed for its reason (45 s): a partition group removed (65 registers beyond 20 um), a top
+group removed (5 beyond, worst 24.9 um), a spare flop used (87 beyond), a flop moved into
+the north strip (caught by both the strip listing and the spacing check), two pins of the
+partition's abstract moved or taken out, and the power check with the bench at 0.769 ns
+against the 0.714 ns constraints.
+
 The power split at 0.714 ns:
 
 .. list-table::
