@@ -645,7 +645,7 @@ the test or run that covers each one, and the run that made it.
      - Release 1.4's bench at 0.769 ns leaves CI for make signoff, and CI is timed again
        with release 2.0 and recorded.
      - the CI run record with release 2.0
-     - planned, not yet run
+     - passed: 18 min 24 s (run ci-1400-1)
 
 The review also found these sound: the port budgets of 356, 287 and 321 ps at the top and
 343 ps in the partition, the port-skew limit of 35.7 ps, rst_n's 16 edges of 11.4 ns, the 27

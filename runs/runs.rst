@@ -496,3 +496,5 @@ runs/derivative-flow-1.rst), and run derivative-grid-1 gave the top's grid metal
 drop peaked (record runs/derivative-grid-1.rst). Runs etb_hist_1400-signoff-1 and
 etb_1400-signoff-1 sign off release 2.0, and run own-checks-1400-1 ran the project's checks
 on it (record runs/derivative-signoff-1.rst).
+Run ci-1400-1 timed CI with release 2.0's bench, placement and early runs, and without
+release 1.4's bench at 1.3 GHz: 18 min 24 s in a clean clone (record runs/ci-1400-1.rst).
