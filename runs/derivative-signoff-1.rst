@@ -194,5 +194,27 @@ time. The shortest CTRL.CORE_RST write pairs held the core in reset 28 to 29 clk
 required, 32 pairs), and a write at an APB reset's third edge 14 edges (13 required). The
 sign-off runs' own gate-level check (gatesim) passed 24 of 24 on each level.
 
+Rebuild
+-------
+
+make derivative-layouts in a fresh clone of commit 604d708, on a copy of the clean build of
+releases 1.1 to 1.4 from run clean-signoff-7, rebuilt both levels of the 1.4 GHz die in
+2 min 17 s on 8 threads. Their GDS, final DEFs and abstracts are byte-identical to those
+that signed off (SHA-256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits
+   * - build/etb_hist_1400/etb_hist.gds
+     - 39712a6c6f666783
+   * - build/etb_1400/etb.gds
+     - 3030301f3b1ebfe2
+   * - build/etb_hist_1400/7_eco.def
+     - 871786d3ce502ffe
+   * - build/etb_1400/7_eco.def
+     - e05f607ffe560287
+
 Not run: the fourteen-configuration make signoff from a clean checkout, and drc on the
 windows that the whole runs did not draw.
