@@ -90,6 +90,10 @@ band macro's halo, wherever the band's own pairs stand more than 1 um away (10 p
 router's grid joins them to the rails and to M6). signoff --only power,ir with its own --out
 read 1.70% on VSS, but 2.10% on VDD, whose peak moved to a cluster of repair buffers between
 the sort list and the first table macro (146.3, 6.8 um), which the new layout's placement
-made; and the layout missed setup by 28 ps after its ECO stage (-7.3 ps before it). The
+made; and the layout missed setup by 28 ps after its ECO stage (-7.3 ps before it). A
+fourth form, with a pair also in the middle of each gap under 15 um between two band
+macros' halos (12 pairs in all), missed setup by 43.5 ps already after routing and by 44.3 ps
+after the ECO stage: M5 in those gaps takes tracks from the band's most crowded columns. Its
+drop was not read. The
 peaks follow the placement of repair buffers as much as the grid, so the aim is listed open
 in the README with these three readings (released grid, this grid, the halo pairs).
