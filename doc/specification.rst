@@ -610,8 +610,9 @@ and table macros, two more M5 pairs stand over each staging macro, and partition
 part has the dense M7 of its north part (run derivative-grid-1). With release 1.4's grid the
 top read 1.90% (VDD) and 2.18% (VSS) at 1.4 GHz; with these it reads 1.84% and 1.92%, within
 the 2.1% share but 0.02 points over the aim of 1.9%, at the west end of the band's top rows
-between staging macro 1 and the merge list. The partition reads 0.23% and 0.27% (runs
-etb_1400-signoff-1 and etb_hist_1400-signoff-1).
+between staging macro 1 and the merge list; after three grids read by sign-off the aim is
+listed as not met. The partition reads 0.23% and 0.27% (runs etb_1400-signoff-1 and
+etb_hist_1400-signoff-1).
 
 The partition holds 11 groups and the top 40, every functional register within 16.36 um of
 a whole group in the partition and within 19.58 um at the top (run own-checks-1400-1). The
