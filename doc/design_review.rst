@@ -651,4 +651,5 @@ The review also found these sound: the port budgets of 356, 287 and 321 ps at th
 343 ps in the partition, the port-skew limit of 35.7 ps, rst_n's 16 edges of 11.4 ns, the 27
 and 13 edges of a software reset, the drop scaled to about 2.10% at the top and 0.27% in the
 partition, and the stated macro draws. It took the time of the fourteen-configuration
-sign-off, about 3.7 hours, as an estimate and not as a failing case.
+sign-off, about 3.7 hours, as an estimate and not as a failing case; the run from a clean
+checkout of release 2.0 took 173 minutes (run clean-signoff-8).

@@ -1118,8 +1118,9 @@ half the channel's 2.8 GHz command clock. Its function, register map, resets and
 sequence are release 1.4's, and both levels are laid out anew at 0.714 ns (Colborne-ETB
 specification, section 1.4 GHz derivative). Both levels sign off at 0.714 ns (runs
 etb_hist_1400-signoff-1 and etb_1400-signoff-1), and the project's checks pass on them (run
-own-checks-1400-1). The die is not released yet: make signoff of all fourteen
-configurations from a clean checkout has not been run.
+own-checks-1400-1). Release 2.0 is commit c7b5ccc: make signoff from a clean checkout of
+it rebuilt releases 1.1 to 1.4 and 2.0 with byte-identical GDS and signed off all fourteen
+configurations (run clean-signoff-8).
 
 .. list-table::
    :header-rows: 1
@@ -1266,7 +1267,7 @@ Releases
      - 8c00bf2
      - Release 1.3 with CTRL.CORE_RST on the top, built from spare cells in metal alone.
    * - 2.0
-     - not yet released
+     - c7b5ccc
      - Release 1.4's function laid out anew at 0.714 ns, a separate die for DDR5-5600
        channels in release 1.4's slot, outline and pins.
 
@@ -1290,4 +1291,12 @@ signoff`` builds releases 1.1 to 1.4 and runs all twelve configurations (run
 clean-signoff-6). The hand-off views of release 1.4 differ from release 1.3's only in the
 top's GDS, netlist, parasitics and timing views. The abstract, the pins and the partition
 are release 1.3's.
+
+The checkout of release 2.0 (``git checkout c7b5ccc``) holds releases 1.1 to 1.4 unchanged
+but for the constraints' added 1400 case, which leaves their layouts byte-identical, and
+``make derivative-layouts`` builds release 2.0's two levels at 0.714 ns. There ``make
+signoff`` builds releases 1.1 to 1.4 and 2.0 and runs all fourteen configurations (run
+clean-signoff-8). Release 2.0's views are a separate die's: its abstracts equal release
+1.4's in outline and every pin, and its GDS, netlists, parasitics and timing views are its
+own.
 

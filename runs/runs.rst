@@ -498,3 +498,8 @@ etb_1400-signoff-1 sign off release 2.0, and run own-checks-1400-1 ran the proje
 on it (record runs/derivative-signoff-1.rst).
 Run ci-1400-1 timed CI with release 2.0's bench, placement and early runs, and without
 release 1.4's bench at 1.3 GHz: 18 min 24 s in a clean clone (record runs/ci-1400-1.rst).
+Run clean-signoff-8 ran make signoff from a clean checkout of release 2.0 (commit c7b5ccc):
+it rebuilt releases 1.1 to 1.4 and 2.0 with byte-identical GDS, signed off all fourteen
+configurations and ran the project's checks on every release's layout in 173 minutes; only
+the top's spacing rule of releases 1.3 and 1.4 failed, as listed (record
+runs/clean-signoff-8.rst).
