@@ -216,3 +216,5 @@ include derivative/designs.mk
 include derivative/pins.mk
 include derivative/bench.mk
 include derivative/checks.mk
+include lowpower/lowpower.mk
+include lowpower/power.mk

@@ -1,0 +1,1 @@
+../../derivative/etb/floorplan.tcl

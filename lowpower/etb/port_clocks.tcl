@@ -1,0 +1,1 @@
+../../derivative/etb/port_clocks.tcl

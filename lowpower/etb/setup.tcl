@@ -1,0 +1,1 @@
+source derivative/etb/setup.tcl

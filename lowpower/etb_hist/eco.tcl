@@ -1,0 +1,1 @@
+../../derivative/etb_hist/eco.tcl

@@ -1,0 +1,1 @@
+../../derivative/etb_hist/floorplan.tcl

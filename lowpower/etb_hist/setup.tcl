@@ -1,0 +1,1 @@
+source derivative/etb_hist/setup.tcl

@@ -1,0 +1,1 @@
+../../derivative/lib/2_floorplan.tcl

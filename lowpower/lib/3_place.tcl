@@ -1,0 +1,1 @@
+../../derivative/lib/3_place.tcl

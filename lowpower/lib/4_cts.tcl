@@ -1,0 +1,1 @@
+../../derivative/lib/4_cts.tcl

@@ -1,0 +1,1 @@
+../../derivative/lib/5_route.tcl

@@ -1,0 +1,1 @@
+../../derivative/lib/6_finish.tcl

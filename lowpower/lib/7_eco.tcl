@@ -1,0 +1,1 @@
+../../derivative/lib/7_eco.tcl

@@ -1,0 +1,1 @@
+../../derivative/lib/checks.tcl

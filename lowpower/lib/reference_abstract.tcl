@@ -1,0 +1,1 @@
+../../derivative/lib/reference_abstract.tcl

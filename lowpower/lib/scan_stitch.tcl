@@ -1,0 +1,1 @@
+../../derivative/lib/scan_stitch.tcl
