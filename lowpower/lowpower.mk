@@ -40,13 +40,15 @@ etb_LP_SOURCES = $(LP_TOP_SOURCES)
 etb_hist_LP_INPUTS = $(LP_TOP)/sources.sum $(LP_TOP)/rtl/etb.sv $(HIST_SOURCES)
 etb_LP_INPUTS = $(LP_TOP)/sources.sum $(LP_TOP)/rtl/etb.sv $(TOP_SOURCES)
 
-# Banks whose enable is low in too few cycles of full load to repay a gate keep their
-# multiplexers; the lists come from the measured enables (make gate-enables).
-LP_CLOCK_GATE := ICGx1_ASAP7_75t_R
-etb_hist_LP_GATING := 4 64 $(wildcard lowpower/gating_except_etb_hist.txt)
-etb_LP_GATING := 4 64 $(wildcard lowpower/gating_except_etb.txt)
-lp_gating_env = SYNTH_CLOCK_GATE=$(LP_CLOCK_GATE) SYNTH_GATING_MIN_BITS=$(word 1,$($(1)_LP_GATING)) \
-  SYNTH_GATING_MAX_BITS=$(word 2,$($(1)_LP_GATING)) SYNTH_GATING_EXCEPT=$(word 3,$($(1)_LP_GATING))
+# Port registers keep their multiplexers, and so do banks whose enable is low in too few
+# cycles of full load to repay a gate; that list comes from the measured enables (make
+# gate-enables). A level's gate, least and most bits a gate, or none.
+etb_hist_LP_GATING := ICGx1_ASAP7_75t_R 4 64
+etb_LP_GATING :=
+etb_hist_LP_GATING_EXCEPT := lowpower/gating_ports_etb_hist.txt $(wildcard lowpower/gating_except_etb_hist.txt)
+etb_LP_GATING_EXCEPT := lowpower/gating_ports_etb.txt $(wildcard lowpower/gating_except_etb.txt)
+lp_gating_env = SYNTH_CLOCK_GATE="$(word 1,$($(1)_LP_GATING))" SYNTH_GATING_MIN_BITS="$(word 2,$($(1)_LP_GATING))" \
+  SYNTH_GATING_MAX_BITS="$(word 3,$($(1)_LP_GATING))" SYNTH_GATING_EXCEPT="$($(1)_LP_GATING_EXCEPT)"
 
 # the final database of each level, which sign-off, the project's checks and the
 # hand-off read
@@ -94,9 +96,9 @@ endef
 
 define lp_rules
 $(lp_build_$(1))/1_synth.sum: $$($(1)_LP_INPUTS) $$($(1)_LP_SOURCES) constraints/$(1).func.sdc $(SYNTH_LP_SCRIPT) \
-  tools/tools.mk tools/lowpower.mk flow/platform.mk $(wordlist 3,3,$($(1)_LP_GATING)) \
+  tools/tools.mk tools/lowpower.mk flow/platform.mk $($(1)_LP_GATING_EXCEPT) \
   $(foreach h,$($(1)_HARD),$(lp_build_$(h))/$(h).slow.lib) FORCE
-	$$(call refresh_stamp,$(VT_TAGS) $(DONT_USE) $(SYNTH_EFFORT) $(LP_GRADE) $(LP_CLOCK_GATE) $($(1)_LP_GATING) $$($(1)_LP_SOURCES))
+	$$(call refresh_stamp,$(VT_TAGS) $(DONT_USE) $(SYNTH_EFFORT) $(LP_GRADE) $($(1)_LP_GATING) $$($(1)_LP_SOURCES))
 
 $(lp_build_$(1))/1_synth.v: $(lp_build_$(1))/1_synth.sum
 	@echo "$(1) 1400 lp: 1_synth"
@@ -166,3 +168,10 @@ $(foreach b,$(BLOCKS),$(eval $(call lp_rules,$(b))))
 # both levels of release 2.1 to GDS, with their views, for sign-off
 .PHONY: lowpower-layouts
 lowpower-layouts: gds-etb_hist_lp abstract-etb_hist_lp gds-etb_lp abstract-etb_lp synth-etb_lp lowpower-sources
+
+# a script of one's own on a level's settings, such as a report on a saved stage
+LP_SCRIPT ?=
+.PHONY: lp-script-etb_hist lp-script-etb
+lp-script-etb_hist lp-script-etb: lp-script-%:
+	@test -n "$(LP_SCRIPT)" || { echo "FAIL lp-script-$*: no LP_SCRIPT given"; exit 1; }
+	@$(call lp_env,$*) $(PNR) $(LP_SCRIPT)

@@ -39,3 +39,38 @@ endef
 
 $(eval $(call placed_power_rule,1400,$(DERIVATIVE_HIST),$(DERIVATIVE_TOP),$(DERIVATIVE_TOP)))
 $(eval $(call placed_power_rule,lp,$(LP_HIST),$(LP_TOP),$(LP_TOP)))
+
+# Enables of every register bank in the full-load window: each level's RTL synthesized with
+# a gate wherever synthesis can put one, the netlists run over the power check's window,
+# and each gate's enable read. Release 2.1's run writes the list of banks that keep their
+# multiplexers. $(1) name, $(2) partition sources, $(3) top sources, $(4) partition view,
+# $(5) patched copies, $(6) list files to write
+ENABLES_OUT ?= $(BUILD)/enables
+
+define enables_rule
+.PHONY: gate-enables-$(1)
+gate-enables-$(1): $(KIT_CELLS)
+	@mkdir -p $(ENABLES_OUT)/$(1)/etb_hist $(ENABLES_OUT)/$(1)/etb
+	@for level in etb_hist etb; do \
+	  if [ $$$$level = etb_hist ]; then sources="$(2)"; macros="$(KIT_LIB)/fakeregfile_64x64.lib"; \
+	  else sources="$(3)"; macros="$(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram_256x64.lib $(4)"; fi; \
+	  ETB_GRADE=1400 SYNTH_TOP=$$$$level SYNTH_OUT=$(ENABLES_OUT)/$(1)/$$$$level SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$$$$macros" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$$$$sources" \
+	  SYNTH_CLOCK_GATE=$(word 1,$(etb_hist_LP_GATING)) SYNTH_GATING_MIN_BITS=1 SYNTH_GATING_MAX_BITS=$(word 3,$(etb_hist_LP_GATING)) \
+	  SYNTH_GATING_EXCEPT= SYNTH_SDC=constraints/$$$$level.func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	  $(SYNTH_LP) > $(ENABLES_OUT)/$(1)/$$$$level/1_synth.log 2>&1 \
+	    || { tail -5 $(ENABLES_OUT)/$(1)/$$$$level/1_synth.log; echo "FAIL gate enables $(1): no $$$$level netlist"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/gate_enables.py --top etb --block etb_hist --out $(ENABLES_OUT)/$(1)/enables --title "$(1)" --period-ns 0.714 \
+	  --netlist $(ENABLES_OUT)/$(1)/etb/1_synth.v --netlist $(ENABLES_OUT)/$(1)/etb_hist/1_synth.v \
+	  --rtl $(GATE_MODEL) $(MACRO_MODELS) $$(wildcard $(5)/rtl/etb*.sv) $(5)/tb/etb_model_pkg.sv $(5)/tb/etb_tb.sv tests/power_harness.sv \
+	  --gates $(MACRO_MODELS) $(KIT_CELLS) $(ENABLES_OUT)/$(1)/etb_hist/1_synth.v $(ENABLES_OUT)/$(1)/etb/1_synth.v \
+	    $(5)/tb/etb_model_pkg.sv $(5)/tb/etb_tb.sv tests/power_harness.sv \
+	  --rtl-sim "$(SIM_POWER_RTL)" --gate-sim "$(SIM_POWER_GATES)" $(6)
+endef
+
+$(eval $(call enables_rule,1400,$(HIST_SOURCES),$(DERIVATIVE_TOP_SOURCES),$(DERIVATIVE_HIST)/etb_hist.slow.lib,$(DERIVATIVE_TOP),))
+$(eval $(call enables_rule,lp,$(LP_HIST_SOURCES),$(LP_TOP_SOURCES),$(DERIVATIVE_HIST)/etb_hist.slow.lib,$(LP_TOP),\
+  --except-list etb_hist lowpower/gating_except_etb_hist.txt --except-list etb lowpower/gating_except_etb.txt))
+gate-enables-lp: lowpower-sources
+gate-enables-1400: derivative-sources

@@ -1,10 +1,12 @@
-# The kit's gates by the most load that each drives within the clock-pin slew limit
-# (60 ps at TT): pin capacitance of the bank plus its wire, in fF.
+# The kit's gates by the most load that each drives at the tree builder's slew aim for
+# its leaves (37.5 ps, LPN-0154), in fF of bank pins and wire. A gate sized for the 60 ps
+# limit at TT alone (6.5, 13, 19 and 25 fF) got a buffer behind it from the tree
+# builder, which put 38 ps more on the clock of every register that it balanced.
 set clock_gate_reach {
-  ICGx1_ASAP7_75t_R 6.5
-  ICGx2_ASAP7_75t_R 13.0
-  ICGx3_ASAP7_75t_R 19.0
-  ICGx4_ASAP7_75t_R 25.0
+  ICGx1_ASAP7_75t_R 4.0
+  ICGx2_ASAP7_75t_R 8.0
+  ICGx3_ASAP7_75t_R 12.0
+  ICGx4_ASAP7_75t_R 15.5
 }
 set clock_wire_cap_per_um 0.17
 
@@ -58,4 +60,26 @@ proc size_inferred_clock_gates {} {
     dict incr sizes $chosen
   }
   puts "clock gates inferred by synthesis: [join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]"
+}
+
+# the clock nets on which the tree builder puts trees: the clock pins' own and those of
+# the RTL's gates. An inferred gate drives its bank directly, so its net is left out.
+proc tree_clock_nets {clock_ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $clock_ports {
+    set net [[$block findBTerm $port] getNet]
+    if {$net ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    if {[string match clockgate* [$inst getName]] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
 }
