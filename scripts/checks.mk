@@ -37,7 +37,7 @@ check_libs = $(let VT_TAGS,R L SL,$(call kit_libs,$(1))) $(MACRO_LIBS)
 CHECK_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: own-checks own-checks-ci own-check-cases own-check-cases-ci \
-  check-scan check-xprop check-xprop-gates check-flat-timing check-slvt check-power check-power-split-case check-ir check-partition-fit
+  check-scan check-xprop check-xprop-gates check-flat-timing check-flat-timing-gates-case check-slvt check-power check-power-split-case check-ir check-partition-fit
 
 # every check goes ahead, and the target fails if any does
 OWN_CHECKS := check-scan check-xprop check-xprop-gates check-flat-timing check-view-timing check-slvt check-power \
@@ -128,7 +128,8 @@ check-flat-timing:
 	        FLAT_ENDPOINTS=$(if $(FLAT_ENDPOINTS_DIR),$(FLAT_ENDPOINTS_DIR)/$$name.tsv) \
 	        $(PNR_CHECK) scripts/flat_timing.tcl > $$out.log 2>&1; \
 	      result=$$?; \
-	      grep -E "^  etb|^(PASS|FAIL) flat" $$out.log || echo "FAIL flat timing $$label $$corner $$mode: no verdict (see $$out.log)"; \
+	      grep -E "^  etb|^(PASS|FAIL) flat" $$out.log; \
+	      grep -qE "^(PASS|FAIL) flat" $$out.log || echo "FAIL flat timing $$label $$corner $$mode: no verdict (see $$out.log)"; \
 	      if [ $$result -ne 0 ] || ! grep -q "^PASS flat" $$out.log; then status=1; fi; \
 	    done; \
 	  done; \
@@ -227,7 +228,17 @@ check-power-split-case: $(KIT_CELLS)
 	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power CHECK_GRADES=1300 POWER_OUT=$(CASES_OUT)/power_split \
 	  POWER_REPORT=tests/cases/power_report_no_clock.txt POWER_FULL=idle POWER_LIMITS="--limit one_partition $(ONE_PARTITION_LIMIT_PCT)",power_split,idle: report_power gives no Clock row)
 
-own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-cases check-view-timing-cases check-bist-gates-case check-power-split-case $(KIT_CELLS)
+# shift mode with clock gates that pass no edge, which leaves the registers behind them
+# without a clock
+check-flat-timing-gates-case:
+	@mkdir -p $(CASES_OUT)
+	@sed -f tests/cases/flat_timing_gates_closed.sed $(FLAT_SDC_SHIFT) > $(CASES_OUT)/gates_closed.sdc
+	@! cmp -s $(FLAT_SDC_SHIFT) $(CASES_OUT)/gates_closed.sdc || { echo "FAIL case flat_timing_gates: tests/cases/flat_timing_gates_closed.sed changed nothing"; exit 1; }
+	@$(call expect_fail,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-timing FLAT_SDC_SHIFT=$(CASES_OUT)/gates_closed.sdc \
+	  FLAT_MODES=shift FLAT_CORNERS=FF FLAT_OUT=$(CASES_OUT)/flat_timing_gates,flat_timing_gates,flat timing $(GRADES_LABEL) FF shift: [0-9]* of [0-9]* register clock pins have no clock in shift mode)
+
+own-check-cases: own-check-cases-ci check-ir-stated-cases check-ir-estimate-cases check-view-timing-cases check-bist-gates-case check-power-split-case \
+  check-flat-timing-gates-case $(KIT_CELLS)
 	@$(PYTHON) tests/cases/cut_scan_chain.py --netlist $(HIST_FINAL).v --top etb_hist --chain 3 --pin SI --out $(CASES_OUT)/cut_chain.v
 	@$(call expect_fail,$(PYTHON) scripts/scan_chains.py --top etb_hist --netlist $(CASES_OUT)/cut_chain.v --cells $(KIT_CELLS) \
 	  --models $(MACRO_MODELS) --simulator "$(SIM_SHIFT)" --out $(CASES_OUT)/scan,scan,chain 3 has no successor)

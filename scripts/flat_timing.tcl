@@ -29,6 +29,79 @@ set clk_period [get_property [get_clocks clk] period]
 puts [format "  %s: %d copies of %s, clk %g ps, setup worst %.1f ps TNS %.1f ps, hold worst %.1f ps TNS %.1f ps" \
   $top [llength $copies] $block $clk_period $setup_worst $setup_tns $hold_worst $hold_tns]
 
+# worst path of each check
+foreach {delay check} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    puts [format "  %s: worst %s path from %s to %s" $top $check \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# A register whose clock pin carries no clock has no setup or hold check, so the
+# slacks above leave it out. Shift mode holds scan_en at 1, which opens every clock
+# gate, so only a clock pin tied to a constant (an unused spare flop) may have none.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set behind_gates [dict create]
+set open_gates 0
+foreach gate $gates {
+  foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+    if {[llength [get_property $output clocks]]} {
+      incr open_gates
+    }
+    foreach pin [get_fanout -from $output -endpoints_only] {
+      dict set behind_gates [get_full_name $pin] 1
+    }
+  }
+}
+
+set register_clocks [all_registers -clock_pins]
+if {![llength $register_clocks]} {
+  stop "no register clock pins"
+}
+set clocked 0
+set clocked_gated 0
+set tied {}
+set unclocked {}
+foreach pin $register_clocks {
+  set name [get_full_name $pin]
+  if {[llength [get_property $pin clocks]]} {
+    incr clocked
+    if {[dict exists $behind_gates $name]} {
+      incr clocked_gated
+    }
+    continue
+  }
+  set tie ""
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set instance [get_cells -quiet -of_objects $driver]
+    if {$instance ne "" && [string match TIE* [get_property $instance ref_name]]} {
+      set tie "tied by [get_full_name $instance] ([get_property $instance ref_name])"
+    }
+  }
+  if {$tie eq ""} {
+    lappend unclocked $name
+  } else {
+    lappend tied "$name $tie"
+  }
+}
+puts [format "  %s: %s clocks on %d of %d register clock pins (%d behind a clock gate), %d of %d clock gates pass a clock, %d clock pins tied to a constant" \
+  $top $mode $clocked [llength $register_clocks] $clocked_gated $open_gates [llength $gates] [llength $tied]]
+foreach line $tied {
+  puts "    no clock, $line"
+}
+if {[llength $unclocked]} {
+  file mkdir $::env(FLAT_OUT)
+  set list [open $::env(FLAT_OUT)/unclocked.txt w]
+  puts $list [join $unclocked \n]
+  close $list
+  foreach name [lrange $unclocked 0 19] {
+    puts "    no clock: $name"
+  }
+  stop [format "%d of %d register clock pins have no clock in %s mode, e.g. %s (all in %s)" [llength $unclocked] \
+    [llength $register_clocks] $mode [lindex $unclocked 0] $::env(FLAT_OUT)/unclocked.txt]
+}
+
 # worst setup and hold slack of every timed endpoint, for comparing two layouts
 if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
   set path_limit 10000000
