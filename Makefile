@@ -218,3 +218,4 @@ include derivative/bench.mk
 include derivative/checks.mk
 include lowpower/lowpower.mk
 include lowpower/power.mk
+include lowpower/compare.mk
