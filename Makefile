@@ -219,3 +219,4 @@ include derivative/checks.mk
 include lowpower/lowpower.mk
 include lowpower/power.mk
 include lowpower/compare.mk
+include lowpower/checks.mk

@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--power", required=True, help="command of the power report, whose settings come from the environment")
     parser.add_argument("--full", default="workload")
     parser.add_argument("--limit", nargs=2, action="append", required=True, metavar=("TEST", "PCT"))
+    parser.add_argument("--limit-mw", nargs=2, action="append", default=[], metavar=("TEST", "MW"),
+                        help="the most standard-cell power of a run, the full-load run among them")
     parser.add_argument("--grade", required=True)
     parser.add_argument("--period-ns", required=True, help="clk period of the testbench, which the constraints must give too")
     arguments = parser.parse_args()
@@ -149,6 +151,9 @@ def main():
     write_list(arguments.rtl_files, arguments.rtl)
     write_list(arguments.gate_files, arguments.gates)
     tests = [arguments.full] + [test for test, _ in arguments.limit]
+    for test, _ in arguments.limit_mw:
+        if test not in tests:
+            fail(f"{test} has a limit in mW but is not run")
 
     # simulations, side by side
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(tests)) as pool:
@@ -194,6 +199,11 @@ def main():
         shares.append(f"{test} {share:.1f}% (limit {float(limit):g}%)")
         if share > float(limit):
             problems.append(f"{test} {share:.1f}% of {arguments.full}, limit {float(limit):g}%")
+    # a limit in mW is a recorded figure, so the run is held to it at the same three places
+    for test, limit in arguments.limit_mw:
+        shares.append(f"{test} {power[test]:.3f} mW (limit {float(limit):g} mW)")
+        if round(power[test], 3) > float(limit):
+            problems.append(f"{test} {power[test]:.3f} mW, limit {float(limit):g} mW")
     if problems:
         fail("; ".join(problems))
     print(f"PASS {label}: clk {arguments.period_ns} ns, {arguments.full} {full:.3f} mW, {', '.join(shares)}")

@@ -1,0 +1,64 @@
+ifndef lowpower_checks_read
+lowpower_checks_read := 1
+
+# The project's own checks on release 2.1's two levels, with its patched RTL and release
+# 2.0's testbench, and release 2.1's power bar. The layouts and views are read as they
+# stand and never rebuilt here, so a missing file fails its check. Sign-off's runs and
+# configurations of release 2.1 carry the suffix _1400_lp.
+LP_CHECKS_OUT ?= $(BUILD)/checks_lp
+LP_POWER_LIMITS := --limit idle $(IDLE_LIMIT_PCT) --limit one_partition $(ONE_PARTITION_LIMIT_PCT) \
+  --limit-mw workload 37.0 --limit-mw idle 1.822 --limit-mw one_partition 9.062
+
+LP_CHECK_SETTINGS = CHECK_GRADES=$(LP_GRADE) GRADES_LABEL=$(LP_GRADE) grade_suffix_1400=_1400_lp \
+  TOP_FINAL=$(LP_TOP_FINAL) HIST_FINAL=$(LP_HIST_FINAL) HIST_VIEW_DIR=$(LP_HIST) \
+  CHECKS_OUT=$(LP_CHECKS_OUT) XPROP_RTL_DIR=$(LP_TOP)/rtl \
+  CHECK_RTL='$$(wildcard $(LP_TOP)/rtl/etb*.sv)' \
+  BENCH_FILES="$(LP_TOP)/tb/etb_model_pkg.sv $(LP_TOP)/tb/etb_tb.sv" \
+  IR_STATED_TOP=etb IR_STATED_PARTITION=etb_hist IR_STATED_OUT=$(LP_CHECKS_OUT)/ir_stated \
+  POWER_LIMITS="$(LP_POWER_LIMITS)"
+
+lowpower_checks_file := $(lastword $(MAKEFILE_LIST))
+lowpower_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(derivative_checks_file) -f $(lowpower_checks_file) --no-print-directory
+
+# release 2.0's layout checks, pointed at release 2.1's layouts
+LP_LAYOUT_SETTINGS = DERIVATIVE_HIST_FINAL=$(LP_HIST_FINAL) DERIVATIVE_TOP_FINAL=$(LP_TOP_FINAL) \
+  DERIVATIVE_CHECK_HIST_VIEWS=$(LP_HIST) DERIVATIVE_CHECK_TOP_VIEWS=$(LP_TOP) DERIVATIVE_CHECKS_OUT=$(LP_CHECKS_OUT) \
+  PIN_OUT=$(LP_CHECKS_OUT)/pins
+LP_CHECKS := check-spare-spacing-1400 strip-cells-1400 check-pins-lp
+
+# both levels' pins against the released abstracts that release 2.0's were held to
+.PHONY: check-pins-lp
+check-pins-lp:
+	@mkdir -p $(LP_CHECKS_OUT)/pins
+	@status=0; \
+	for level in etb_hist:$(PIN_REFERENCE_HIST):1.3:$(LP_HIST) etb:$(PIN_REFERENCE_TOP):1.4:$(LP_TOP); do \
+	  IFS=: read name reference release folder <<< "$$level"; \
+	  $(PYTHON) scripts/pin_compare.py --level $$name --names "release $$release" "release 2.1" $$reference $$folder/$$name.lef \
+	    > $(LP_CHECKS_OUT)/pins/$$name.txt 2>&1; result=$$?; cat $(LP_CHECKS_OUT)/pins/$$name.txt; \
+	  if [ $$result -ne 0 ] || ! grep -q "^PASS pin comparison $$name:" $(LP_CHECKS_OUT)/pins/$$name.txt; then \
+	    grep -q "^FAIL pin comparison $$name:" $(LP_CHECKS_OUT)/pins/$$name.txt || echo "FAIL pin comparison $$name: no verdict"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: own-checks-lp own-check-cases-lp check-power-lp-case
+own-checks-lp: lowpower-sources
+	@failed=; \
+	$(lowpower_make) own-checks $(LP_CHECK_SETTINGS) || failed=own-checks; \
+	for check in $(LP_CHECKS); do \
+	  $(lowpower_make) $$check $(LP_LAYOUT_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL own checks lp: $$failed"; exit 1; }; \
+	echo "PASS own checks lp: own-checks $(LP_CHECKS)"
+
+# release 2.0's layout under release 2.1's bar, which it must miss at full load
+check-power-lp-case: CASES_OUT = $(LP_CHECKS_OUT)/cases
+check-power-lp-case: derivative-sources
+	@mkdir -p $(CASES_OUT)
+	@$(call expect_fail,$(derivative_make) check-power $(DERIVATIVE_CHECK_SETTINGS) POWER_OUT=$(CASES_OUT)/power_release_2_0 \
+	  POWER_LIMITS="$(LP_POWER_LIMITS)",power_lp_bar,workload [0-9.]* mW. limit 37 mW)
+
+own-check-cases-lp: check-power-lp-case
+
+endif
