@@ -61,4 +61,8 @@ check-power-lp-case: derivative-sources
 
 own-check-cases-lp: check-power-lp-case
 
+# release 2.1's unit table, as release 2.0's in lowpower/power.mk
+$(eval $(call units_rule,lp,$(LP_HIST_FINAL),$(LP_TOP_FINAL),$(LP_HIST)/etb_hist.lef,$(LP_CHECK_SETTINGS)))
+power-units-lp: lowpower-sources
+
 endif
