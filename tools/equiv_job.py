@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import shutil
 import sys
 
 
@@ -47,6 +48,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--budget-s", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--hints", help="folder of the synthesis run's hints, copied under the run folder's in/")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -72,6 +74,15 @@ def main():
         f"constants: {{{constants}}}",
         f"budget_wall_s: {arguments.budget_s}",
         f"threads: {arguments.threads}",
+    ]
+    # inferred clock gates are proved as the enables that they replace, guided by the
+    # synthesis run's own hints
+    if arguments.hints:
+        if not os.path.isfile(os.path.join(arguments.hints, "hints.lec")):
+            fail(f"{arguments.hints} holds no hints.lec")
+        shutil.copytree(arguments.hints, os.path.join(arguments.folder, "in", "hints"))
+        lines += ["clock_gates: as_enables", "hints: ['in/hints']"]
+    lines += [
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
