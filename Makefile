@@ -220,3 +220,4 @@ include lowpower/lowpower.mk
 include lowpower/power.mk
 include lowpower/compare.mk
 include lowpower/checks.mk
+include lowpower/equiv.mk
