@@ -1,0 +1,84 @@
+{
+  "top": "etb_hist",
+  "files": [
+    "rtl/etb_clock_gate.sv",
+    "rtl/etb_regfile_64x64.sv",
+    "build/etb_1400_lp/rtl/etb_hist_lane.sv",
+    "rtl/etb_hist_reduce.sv",
+    "rtl/etb_hist_bist.sv",
+    "rtl/etb_hist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "etb_tb",
+    "files": [
+      "rtl/etb_sync.sv",
+      "rtl/etb_ram_256x32.sv",
+      "rtl/etb_ram_256x64.sv",
+      "rtl/etb_presence.sv",
+      "rtl/etb_stage.sv",
+      "rtl/etb_sort.sv",
+      "rtl/etb_pmerge.sv",
+      "rtl/etb_tans.sv",
+      "rtl/etb_canon.sv",
+      "rtl/etb_tblout.sv",
+      "rtl/etb_builder.sv",
+      "build/etb_1400_lp/rtl/etb_reset.sv",
+      "rtl/etb_rowbus.sv",
+      "build/etb_1400_lp/rtl/etb_apb.sv",
+      "rtl/etb_bist.sv",
+      "build/etb_1400_lp/rtl/etb.sv",
+      "tb/etb_model_pkg.sv",
+      "build/etb_1400_lp/tb/etb_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_hist0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=one_partition",
+      "+test=bist",
+      "+test=pages",
+      "+test=buffers",
+      "+test=long_pages",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=random_start +seed=3 +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/etb_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "lowpower/etb_hist/setup.tcl",
+    "sdc": [
+      "constraints/etb_hist.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
