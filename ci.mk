@@ -6,7 +6,7 @@ comma := ,
 # the sign-off configurations read their files from build/, so these runs need BUILD=build
 CI_SIGNOFF := build/signoff/ci
 CI_GOALS := ci ci-function ci-early function-etb_hist function-etb function-etb_1300 function-etb_eco function-etb_eco_1300 function-etb_metal function-etb_metal_1300 \
-  function-etb_1400 early-etb_hist early-etb early-etb_hist_1400 early-etb_1400
+  function-etb_1400 function-etb_1400_lp early-etb_hist early-etb early-etb_hist_1400 early-etb_1400 early-etb_hist_1400_lp early-etb_1400_lp
 ifneq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build)
 $(error the sign-off configurations read build/, so run $(filter $(CI_GOALS),$(MAKECMDGOALS)) with BUILD=build)
@@ -65,11 +65,16 @@ function-etb_metal_1300: metal-sources
 function-etb_1400: derivative-sources
 	$(call signoff_ci,signoff/etb_1400.toml,$(CI_SIGNOFF)/etb_1400.function,--only lock$(comma)design$(comma)bench)
 
+# Release 2.1's bench at 0.714 ns on its patched copies, through the top's configuration as
+# for release 2.0
+function-etb_1400_lp: lowpower-sources
+	$(call signoff_ci,signoff/etb_1400_lp.toml,$(CI_SIGNOFF)/etb_1400_lp.function,--only lock$(comma)design$(comma)bench)
+
 # CI runs the partition's bench, release 1.1's locked bench at 1.2 GHz, release 1.4's at
-# 1.2 GHz and release 2.0's at 1.4 GHz. Release 1.1's at 1.3 GHz and release 1.2's at both
-# grades took 8 of CI's 28 minutes (run ci-metal-1), and release 1.4's at 1.3 GHz gave its
-# place to release 2.0's, so these run in make signoff only.
-ci-function: function-etb_hist function-etb function-etb_metal function-etb_1400
+# 1.2 GHz and release 2.1's at 1.4 GHz. Release 1.1's at 1.3 GHz and release 1.2's at both
+# grades took 8 of CI's 28 minutes (run ci-metal-1), release 1.4's at 1.3 GHz gave its
+# place to release 2.0's, and release 2.0's to release 2.1's, so these run in make signoff only.
+ci-function: function-etb_hist function-etb function-etb_metal function-etb_1400_lp
 
 # the placed partition against its RTL
 ci-equiv: equiv-etb_hist equiv-case-etb_hist
@@ -100,7 +105,24 @@ early-etb_hist_1400: ci-place-1400
 early-etb_1400: ci-place-1400
 	$(call signoff_ci,signoff/etb_1400.toml,$(CI_SIGNOFF)/etb_1400.early,--early $(DERIVATIVE_TOP)/3_place.def)
 
-ci-early: early-etb_hist early-etb early-etb_hist_1400 early-etb_1400
+# Release 2.1's levels through placement, as release 2.0's above, which they replace in CI
+ci-place-lp: ci-top-synth
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory HIST_VIEW_STAGE=3_place etb_VIEW_STAGE=3_place \
+	  LP_HIST_VIEW_STAGE=3_place etb_hist_PIN_REFERENCE=$(BUILD)/etb_hist/etb_hist.lef etb_PIN_REFERENCE=$(BUILD)/etb/etb.lef \
+	  place-etb_hist_lp place-etb_lp
+
+early-etb_hist_1400_lp: ci-place-lp
+	$(call signoff_ci,signoff/etb_hist_1400_lp.toml,$(CI_SIGNOFF)/etb_hist_1400_lp.early,--early $(LP_HIST)/3_place.def)
+
+early-etb_1400_lp: ci-place-lp
+	$(call signoff_ci,signoff/etb_1400_lp.toml,$(CI_SIGNOFF)/etb_1400_lp.early,--early $(LP_TOP)/3_place.def)
+
+# the placed partition of release 2.1 against its patched RTL, with its synthesis's hints
+ci-equiv-lp: ci-place-lp
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LP_HIST_VIEW_STAGE=3_place \
+	  etb_hist_PIN_REFERENCE=$(BUILD)/etb_hist/etb_hist.lef equiv-etb_hist_lp equiv-case-etb_hist_lp
+
+ci-early: early-etb_hist early-etb early-etb_hist_1400_lp early-etb_1400_lp
 
 # Floorplan and scan targets of release 2.0's placed levels, read as they stand. Unused
 # spare flops stand apart from the chains.
@@ -127,6 +149,30 @@ check-floorplan-1400-case:
 
 ci-flow-1400: ci-place-1400
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-etb_hist_1400 check-etb_1400 check-floorplan-1400-case
+
+# the same on release 2.1's placed levels, which CI checks in place of release 2.0's
+FLOORPLAN_LP_OUT ?= $(BUILD)/checks_lp/floorplan
+.PHONY: check-etb_hist_lp check-etb_lp check-floorplan-lp-case ci-flow-lp ci-place-lp ci-equiv-lp
+lp_floorplan_check = $(call lp_env,$(1)) FLOW_BUILD=$(2) $(PNR) -log $(3) scripts/check_floorplan.tcl
+
+check-etb_hist_lp check-etb_lp: check-%_lp:
+	@mkdir -p $(FLOORPLAN_LP_OUT)
+	@$(call lp_floorplan_check,$*,$(lp_build_$*),$(FLOORPLAN_LP_OUT)/$*.log) > /dev/null 2>&1 \
+	  || { grep -E "^  |FAIL|^Error" $(FLOORPLAN_LP_OUT)/$*.log | grep -v "^  chain"; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOORPLAN_LP_OUT)/$*.log
+
+check-floorplan-lp-case: CASES_OUT = $(FLOORPLAN_LP_OUT)/cases
+check-floorplan-lp-case:
+	@mkdir -p $(CASES_OUT)
+	@CASE_SOURCE=$(LP_HIST)/3_place.odb CASE_OUT=$(CASES_OUT)/used_spare/3_place.odb \
+	  $(PNR) -log $(CASES_OUT)/used_spare.log tests/cases/use_spare_clock.tcl > /dev/null 2>&1 \
+	  || { grep -E "^case|ERROR|^Error" $(CASES_OUT)/used_spare.log; echo "FAIL case floorplan_lp: no used spare made"; exit 1; }
+	@$(call expect_fail,$(call lp_floorplan_check,etb_hist,$(CASES_OUT)/used_spare,$(CASES_OUT)/used_spare/check.log),floorplan_lp,scan: 1 faults)
+
+ci-flow-lp: ci-place-lp
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LP_HIST_VIEW_STAGE=3_place \
+	  etb_hist_PIN_REFERENCE=$(BUILD)/etb_hist/etb_hist.lef etb_PIN_REFERENCE=$(BUILD)/etb/etb.lef \
+	  check-etb_hist_lp check-etb_lp check-floorplan-lp-case
 
 # the 1.3 GHz design descriptions against their generator, and a stale one that it must refuse
 GRADED_DESIGNS := etb etb_hist etb_eco
@@ -173,7 +219,7 @@ ci-metal-configs:
 	  echo "PASS signoff/$$config.toml validates"; \
 	done
 
-ci: ci-function ci-equiv ci-early ci-flow-1400 proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco \
+ci: ci-function ci-equiv ci-equiv-lp ci-early ci-flow-lp proofs proof-cases sim-lanes4 sim-reset-length sim-reset-length-case ci-grade-designs ci-grade-designs-case sim-cases-eco \
   ci-spare-designs ci-spare-designs-case ci-metal-configs sim-cases-metal
 
 # writes the ECO's, the 1.3 GHz and the spare design descriptions anew from the release's

@@ -49,8 +49,9 @@ own-checks-lp: lowpower-sources
 	for check in $(LP_CHECKS); do \
 	  $(lowpower_make) $$check $(LP_LAYOUT_SETTINGS) || failed="$$failed $$check"; \
 	done; \
+	$(lowpower_make) compare-rtl-lp || failed="$$failed compare-rtl-lp"; \
 	[ -z "$$failed" ] || { echo "FAIL own checks lp: $$failed"; exit 1; }; \
-	echo "PASS own checks lp: own-checks $(LP_CHECKS)"
+	echo "PASS own checks lp: own-checks $(LP_CHECKS) compare-rtl-lp"
 
 # release 2.0's layout under release 2.1's bar, which it must miss at full load
 check-power-lp-case: CASES_OUT = $(LP_CHECKS_OUT)/cases
@@ -59,7 +60,7 @@ check-power-lp-case: derivative-sources
 	@$(call expect_fail,$(derivative_make) check-power $(DERIVATIVE_CHECK_SETTINGS) POWER_OUT=$(CASES_OUT)/power_release_2_0 \
 	  POWER_LIMITS="$(LP_POWER_LIMITS)",power_lp_bar,workload [0-9.]* mW. limit 37 mW)
 
-own-check-cases-lp: check-power-lp-case
+own-check-cases-lp: check-power-lp-case compare-rtl-lp-case equiv-case-etb_hist_lp
 
 # release 2.1's unit table, as release 2.0's in lowpower/power.mk
 $(eval $(call units_rule,lp,$(LP_HIST_FINAL),$(LP_TOP_FINAL),$(LP_HIST)/etb_hist.lef,$(LP_CHECK_SETTINGS)))
