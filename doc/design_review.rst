@@ -653,3 +653,124 @@ and 13 edges of a software reset, the drop scaled to about 2.10% at the top and 
 partition, and the stated macro draws. It took the time of the fourteen-configuration
 sign-off, about 3.7 hours, as an estimate and not as a failing case; the run from a clean
 checkout of release 2.0 took 173 minutes (run clean-signoff-8).
+
+Review of the power recovery
+============================
+
+The power recovery of release 2.1 (Colborne-ETB specification, section Power recovery on
+the 1.4 GHz die) was reviewed against the requirements, the released RTL, testbench,
+constraints and run records and the kit's Liberty tables, with its power budget recomputed
+from the recorded runs. Rows P1 to P10 name the test or run that covers each one. Row P11
+is a fault of the plan that the implementation found; it was not in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - P1
+     - Full load minus idle is 4p + b + r = 38.776 mW and one partition minus idle p + b =
+       7.240 mW, so the row bus draws at least 9.8 mW, and the levers work on at most
+       29 mW. No lever had an expected saving.
+     - serious
+     - The target is 37.0 mW. Each lever is sized from a unit table of release 2.0 before
+       it is judged, and the sum recorded.
+     - the unit table and each lever's expected and measured saving (make power-units-1400,
+       make power-units-lp)
+     - passed: 7.8 mW expected, 7.7 mW measured (run power-units-lp-1)
+   * - P2
+     - Sign-off's power averages the whole workload run and counts a partition as one
+       instance, so a table from it ranks the builder and the row bus 2.4 times too high.
+     - serious
+     - The table comes from the project's power check: flat netlists, the window's
+       activity, power by instance summed by unit.
+     - the table's total against the power check's figure (scripts/power_units.py fails on
+       a difference over 1 uW)
+     - passed: 40.598 mW at every group (run power-units-1400-1)
+   * - P3
+     - ICGx1 reaches the 60 ps slew at about 6.5 fF, eight flops; the locked top clock
+       script turns every ICGx1 into ICGx4; a gate pays only where its enable is low in
+       about a quarter of the cycles.
+     - serious
+     - Gates are sized by bank load in release 2.1's own clock scripts; banks are chosen
+       from each enable's measured low fraction.
+     - clock-pin slew at TT on both levels in sign-off, and the enables of every bank (make
+       gate-enables-lp)
+     - passed: partition 26.1 ps; gates sized at the tree's own aim (run lowpower-place-4)
+   * - P4
+     - Idle at most 1.82 mW, one partition at most 9.05 mW and the locked power goals sat
+       below release 2.0's own figures.
+     - minor
+     - The targets use the recorded figures, 1.822 and 9.062 mW, held at three places.
+     - the power check (make own-checks-lp) and the goals of both configurations
+     - passed: 1.634 and 7.051 mW; partition 53.22 mW of 54.3081
+   * - P5
+     - A recovery stopped at +5 ps a level leaves flat setup near +1.4 ps, since flat
+       timing reads worse than a block alone.
+     - minor
+     - Each recovery batch is judged by flat timing at every corner and mode, and the last
+       batch is undone below +5 ps.
+     - the recovery stage's record of each batch
+     - open
+   * - P6
+     - Sign-off's checks compare the netlist with the patched RTL, and the bench checks
+       tbl_data only while it is valid, so a patch that changes an output in other cycles
+       passes unseen.
+     - minor
+     - Both RTLs' outputs are compared in every cycle of the twelve runs, a difference
+       allowed only where the interface leaves the output free.
+     - make compare-rtl-lp, and its case with a shallower table queue
+     - passed: no difference in any cycle
+   * - P7
+     - A survivor of a mutant bar cannot be listed, and a bar that fails cannot be mended
+       in the locked bench.
+     - minor
+     - A survivor gets a better test in a testbench patch of release 2.1's own that only
+       adds checks.
+     - the mutant check of both configurations
+     - passed: no survivor in the patched lane in sign-off's draw, so no patch
+   * - P8
+     - The flat shift-mode check reads scan_en at 1, and a gate with SE at 1 was taken to
+       pass no edge, so gated registers would go untimed.
+     - minor
+     - The check counts the clock pins that carry a clock and fails on any without one.
+       The kit's gates pass the clock with SE at 1, so they were timed before, and every
+       figure of releases 1.1 to 2.0 is unchanged.
+     - make check-flat-timing and make check-flat-timing-gates-case
+     - passed: every register clocked in shift mode; the case fails
+   * - P9
+     - derivative.mk takes every derivative/rtl_*.patch by wildcard, so a new file there
+       would change release 2.0; tools/synth.tcl has no gating switch.
+     - minor
+     - derivative/'s make files and tools/tools.mk are locked; release 2.1 has its own
+       synthesis script and folder.
+     - the lock check, and the rebuild of release 2.0 in the clean-checkout run
+     - lock passed; the clean-checkout run is open
+   * - P10
+     - CI took 18 min 24 s with release 2.0's bench; release 2.1 needs its own bench and
+       hints for its proof.
+     - minor
+     - Release 2.1's bench, levels and placed-partition proof with hints take release
+       2.0's place in CI.
+     - the CI run record with release 2.1
+     - open
+   * - P11
+     - The plan put the row bus on M7, the layer of least capacitance with tracks. M7 runs
+       north to south in this kit, so a west-east bus crosses on it only in its turns.
+     - minor
+     - M6, the horizontal layer of least capacitance, was tried for all 6,168 row-bus nets
+       with M7 for their turns; the router could not route it.
+     - the route with the layer setting (run lowpower-route-3)
+     - not met: overflow 30,253, 97,413 violations; the bus routes as in release 2.0
+
+The review found these sound: 37.0 mW against the split, the functional constraint files
+naming no instance, the RTL gates' test input on scan_en, the command proving clock gates as
+enables, the spacing check counting only flip-flops, synchronous resets opening inferred
+gates, and make signoff at about 3.5 hours. It did not read the gating check's slack of each
+enable, how the tree builder handles many small gated nets, free M7 tracks for the row bus,
+or the builder's own power.

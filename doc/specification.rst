@@ -619,6 +619,45 @@ a whole group in the partition and within 19.58 um at the top (run own-checks-14
 partition's utilization is 53.5% with its spares and 53.1% without, against the 52% of the
 outline's derivation.
 
+Power recovery on the 1.4 GHz die
+---------------------------------
+
+Release 2.1 replaces release 2.0 as the die for DDR5-5600 channels. Its standard-cell power
+at full load must be at most 37.0 mW at 0.714 ns (26.4 pJ a cycle), below release 1.4's
+37.033 mW at 1.3 GHz, so that eight blocks draw no more on DDR5-5600 channels than on
+DDR5-5200 channels. Idle must stay at most release 2.0's 1.822 mW and 15% of full load, one
+partition at most 9.062 mW and 40%, and sign-off's own power, with the macros, at most
+release 2.0's 54.3081 mW (partition) and 289.611 mW (top). Function, ports, outline, pins,
+clocks, modes and budgets are release 2.0's, and every other target of release 2.0 holds.
+
+Release 2.0 draws 40.598 mW at full load. By unit (run power-units-1400-1), the row bus
+draws 13.7 mW, the lanes' last-word registers and their logic 6.9 mW, the partitions'
+clock trees 6.7 mW and the lanes' other logic 5.3 mW; the whole builder draws 2.2 mW. A
+lane reads its last word only in the cycle after a byte that hits the same 64-bit word,
+which is one byte in 64 of random data, yet release 2.0 loads it with every update word.
+In release 2.1 the last word loads only when the byte of the cycle hits the word being
+written, which is the condition under which the next cycle reads it. The forward select and
+every output are as in release 2.0 in every cycle. The valid bit of section Lane is
+forward_select, which is unchanged.
+
+Both levels are synthesized with clock gates inferred from register enables. A bank gets a
+gate where its enable is low in at least a quarter of the full-load window; port registers
+and banks that load in nearly every cycle (the ingest beat, the lanes' write address and
+field) keep their multiplexers. The partition takes 38 gates, 32 of them on 16-bit slices
+of the last words. Each gate's test input takes scan_en, as the RTL's gates do, so every
+chain shifts. A gate is sized so that it drives its bank within the tree builder's slew aim
+for its leaves, 37.5 ps at SS, since a gate that cannot gets a buffer behind it, which puts
+its delay on every register that the tree balances: ICGx3 for 16 registers. The top takes no
+inferred gate. Its banks sit behind the RTL's unit gates, which already stop most of their
+clocks, and after the clock tree the top drew 0.25 mW more with 103 gates than without.
+
+The row bus keeps release 2.0's routing. M7 runs north to south in this kit, and the bus
+crosses the die west to east; held to M6 and M7, it did not route (run lowpower-route-3).
+
+Release 2.1's top ECO stage buffers only the clock nets whose pins are over the slew limit.
+Release 2.0's stage buffered every clock net longer than 80 um, and on release 2.1's top the
+buffers that it put into the trunk delayed the builder's launching branch by 68 ps.
+
 
 Resets
 ======

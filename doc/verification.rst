@@ -348,6 +348,18 @@ register that the top's run on the partition's views takes, as sign-off does, an
 The constraints set no slew limit on clock paths, so no measurement of the tree's slew at
 every pin is needed beyond the sign-off command's clock-pin slew check.
 
+Flat timing in shift mode reads the shift constraints as they stand, with scan_en at 1.
+The kit's clock gates have an arc from CLK to GCLK with no condition and pass the clock
+while SE is 1, so every register behind a gate, the RTL's and those that synthesis infers
+in release 2.1, is timed in shift mode. The check counts the register clock pins that carry
+a clock in each mode, those behind a gate among them, and fails on any pin without one but
+the tied clock pins of unused spare flops, which it lists. With gates that pass no edge
+(``make check-flat-timing-gates-case``), 7,988 of the 8,142 clock pins of release 1.1's
+layout have no clock, and the check fails. Its figures for releases 1.1 to 2.0 were rerun
+with the count and are unchanged: release 2.0's +8.6 ps shift-mode hold at FF, on an APB
+register, is the worst over both the gated and the ungated registers (+11.4 ps behind
+gates).
+
 ``make sim-reset-length`` pulses rst_n low for the specification's minimum of 16 clk
 edges, 200 times, with the leaf's fall stepped across the apb_clk period in 50 ps steps,
 at 0.833 ns and at 0.769 ns. Every pulse must set the STATUS.CORE_RESET synchronizer for
@@ -573,6 +585,50 @@ descriptions written by scripts/derivative_design.py, checked in CI with a stale
 The margins of the other runs against their watchdogs at 0.714 ns are 24% to 46%, but
 reset_sweep's is 7.9%: it is partly paced by apb_clk too, and would reach its limit near a
 clk period of 0.62 ns.
+
+Power recovery on the 1.4 GHz die
+=================================
+
+Release 2.1 changes one RTL file, the lane (lowpower/rtl_lane_forward.patch), and runs
+release 2.0's bench unchanged on copies in build/etb_1400_lp. The bench checks the table
+link only while data is valid, so ``make compare-rtl-lp`` also runs release 2.0's twelve
+runs on both RTLs with a recorder around the bench (tests/rtl_recorder.sv) and compares
+every output port in every clk cycle (scripts/rtl_compare.py). A difference is allowed only
+where the interface leaves the output free in that cycle: tbl_data and tbl_last while
+tbl_valid is low, row_out_data while row_out_valid is low, apb_prdata outside a read's
+access phase and apb_pslverr outside an access phase. Both RTLs are equal in every cycle of
+all twelve runs, with no difference at all, in 17.5 s at three runs side by side. The case
+(``make compare-rtl-lp-case``) makes the table link's read-ahead queue one entry shallower:
+the bench passes it, since the interface allows gaps, and the comparison fails at cycle
+1,008 on tbl_valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Check
+     - Content
+     - Run
+   * - the twelve runs on the RTL
+     - all pass at 0.714 ns with the figures of release 2.0
+     - etb_hist_1400_lp-signoff-1
+   * - mutants of sign-off's draw
+     - partition 30 of 30 caught, all 14 of the lane among them; top 29 of 30, release
+       2.0's survivor in the stage unit
+     - etb_hist_1400_lp-signoff-1
+   * - both RTLs at every output
+     - equal in every cycle of the twelve runs
+     - make compare-rtl-lp
+   * - the placed partition against its RTL
+     - equal, with the inferred gates proved as enables from the synthesis run's hints;
+       a copy with two gate inputs exchanged is refused
+     - make equiv-etb_hist_lp
+
+A second mutant draw of the partition, with another seed and not sign-off's own, left two
+lane mutants that no run kills: bit 5 of write_address held at 1 on its hold path, which
+matters only while no write is pending, and forward_select without its reset, which is 0
+from the second reset cycle and read only with a pending write. Both look unobservable at
+the ports. They are not proved so, and no test was added for them.
 
 Not checked
 ===========
