@@ -53,7 +53,7 @@ lp_gating_env = SYNTH_CLOCK_GATE="$(word 1,$($(1)_LP_GATING))" SYNTH_GATING_MIN_
 # the final database of each level, which sign-off, the project's checks and the
 # hand-off read
 LP_HIST_STAGE := 7_eco
-LP_TOP_STAGE := 7_eco
+LP_TOP_STAGE := 8_recover
 LP_HIST_FINAL = $(LP_HIST)/$(LP_HIST_STAGE)
 LP_TOP_FINAL = $(LP_TOP)/$(LP_TOP_STAGE)
 
@@ -118,7 +118,7 @@ $(call lp_stage,$(1),3_place,$(lp_build_$(1))/2_floorplan.odb,derivative/lib/spa
 $(call lp_stage,$(1),4_cts,$(lp_build_$(1))/3_place.odb,lowpower/$(1)/clock.tcl lowpower/lib/gate_sizes.tcl)
 $(call lp_stage,$(1),5_route,$(lp_build_$(1))/4_cts.odb,)
 $(call lp_stage,$(1),6_finish,$(lp_build_$(1))/5_route.odb,)
-$(call lp_stage,$(1),7_eco,$(lp_build_$(1))/6_finish.odb,lowpower/$(1)/eco.tcl $(wildcard lowpower/$(1)/port_clocks.tcl) $(wildcard derivative/$(1)/port_clocks.tcl))
+$(call lp_stage,$(1),7_eco,$(lp_build_$(1))/6_finish.odb,lowpower/$(1)/eco.tcl $(wildcard lowpower/$(1)/rowbus_sizes.tcl) $(wildcard lowpower/$(1)/port_clocks.tcl) $(wildcard derivative/$(1)/port_clocks.tcl))
 
 $(lp_build_$(1))/3_place.def $(lp_build_$(1))/3_place.v: $(lp_build_$(1))/3_place.odb
 	@test -s $$@

@@ -104,7 +104,7 @@ balance_port_clocks $port_skew_aim $clock_delay_cell {} {}
 # changed, for the incremental route.
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # slews on extracted wires first: a few long nets ended 5% over the limit
@@ -142,10 +142,14 @@ for {set count 0} {$count < 4} {incr count} {
     -buffer_name reset_bypass_delay -net_name reset_bypass
 }
 
+# the row bus's repeaters and input hold buffers, after repair, as small as their paths allow
+source [file join $flow_dir $block_name rowbus_sizes.tcl]
+size_rowbus_cells 60.0 20.0 80.0
+
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
