@@ -227,3 +227,4 @@ include lowpower/compare.mk
 include lowpower/checks.mk
 include lowpower/equiv.mk
 include lowpower/designs.mk
+include lowpower/recover.mk

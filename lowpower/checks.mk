@@ -60,7 +60,19 @@ check-power-lp-case: derivative-sources
 	@$(call expect_fail,$(derivative_make) check-power $(DERIVATIVE_CHECK_SETTINGS) POWER_OUT=$(CASES_OUT)/power_release_2_0 \
 	  POWER_LIMITS="$(LP_POWER_LIMITS)",power_lp_bar,workload [0-9.]* mW. limit 37 mW)
 
-own-check-cases-lp: check-power-lp-case compare-rtl-lp-case equiv-case-etb_hist_lp
+own-check-cases-lp: check-power-lp-case compare-rtl-lp-case equiv-case-etb_hist_lp recover-lp-case
+
+# the layout pictures of release 2.1 committed in runs/
+lp_image_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(KIT_LEF)/$(m).lef) \
+  $(foreach h,$($(1)_HARD),$(lp_build_$(h))/$(h).lef)
+
+.PHONY: pictures-lp
+pictures-lp:
+	@IMAGE_KIND=final IMAGE_LEFS="$(call lp_image_lefs,etb_hist)" IMAGE_DEF=$(LP_HIST_FINAL).def IMAGE_WIDTH=600 \
+	  IMAGE_PNG=runs/etb_hist_1400_lp.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(LP_HIST)/image.log 2>&1
+	@IMAGE_KIND=final IMAGE_LEFS="$(call lp_image_lefs,etb)" IMAGE_DEF=$(LP_TOP_FINAL).def IMAGE_WIDTH=1000 \
+	  IMAGE_PNG=runs/etb_1400_lp.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(LP_TOP)/image.log 2>&1
+	@ls -l runs/etb_hist_1400_lp.png runs/etb_1400_lp.png
 
 # release 2.1's unit table, as release 2.0's in lowpower/power.mk
 $(eval $(call units_rule,lp,$(LP_HIST_FINAL),$(LP_TOP_FINAL),$(LP_HIST)/etb_hist.lef,$(LP_CHECK_SETTINGS)))

@@ -6,7 +6,7 @@ patience = 2
 
 [files]
 synth = "build/etb_1400_lp/1_synth.v"
-def = "build/etb_1400_lp/7_eco.def"
+def = "build/etb_1400_lp/8_recover.def"
 gds = "build/etb_1400_lp/etb.gds"
 
 [[mode]]
