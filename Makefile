@@ -228,3 +228,4 @@ include lowpower/checks.mk
 include lowpower/equiv.mk
 include lowpower/designs.mk
 include lowpower/recover.mk
+include lowpower/handoff.mk
