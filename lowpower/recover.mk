@@ -92,18 +92,20 @@ recover-lp:
 	@test -s $(RECOVER_ACTIVITY) || { echo "FAIL recover: no activity in $(RECOVER_ACTIVITY) (make recover-activity-lp)"; exit 1; }
 	$(recover_run)
 
-# a batch that spends slack that the paths do not have: with margins far below zero the
-# stage slows cells on the worst paths, and the judge must undo the batch
+# a batch that flat timing must undo: with a floor far above every figure, each figure may
+# only stay as it was, and the first batch, which slows some 970 cells with 60 ps of their
+# own slack to spare, costs flat setup at SS. Margins far below zero do not serve here: the
+# stage itself then finds its own slack broken and stops, before flat timing sees the batch.
 RECOVER_CASE_OUT ?= $(BUILD)/recover_lp_case
 .PHONY: recover-lp-case
 recover-lp-case: $(RECOVER_ACTIVITY)
 	@rm -rf $(RECOVER_CASE_OUT) && mkdir -p $(RECOVER_CASE_OUT)/etb_1400_lp
 	@for suffix in odb def v spef; do cp $(LP_TOP)/7_eco.$$suffix $(RECOVER_CASE_OUT)/etb_1400_lp/ || exit 1; done
 	@$(recover_make) recover-lp LP_TOP=$(RECOVER_CASE_OUT)/etb_1400_lp RECOVER_OUT=$(RECOVER_CASE_OUT)/recover \
-	  RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) RECOVER_BATCHES=1 RECOVER_SETUP_MARGIN=-1000 RECOVER_HOLD_MARGIN=-1000 \
+	  RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) RECOVER_BATCHES=1 RECOVER_FLAT_FLOOR=1000 \
 	  > $(RECOVER_CASE_OUT)/recover.log 2>&1; \
-	if grep -q "^  batch 1 etb: undone" $(RECOVER_CASE_OUT)/recover.log; then \
-	  echo "PASS case recover_lp: $$(grep -m1 '^  batch 1 etb: undone' $(RECOVER_CASE_OUT)/recover.log | cut -c1-200)"; \
+	if grep -Eq "^  batch [0-9]+ etb: .*undone: (SS|TT|FF) " $(RECOVER_CASE_OUT)/recover.log; then \
+	  echo "PASS case recover_lp: $$(grep -E -m1 '^  batch [0-9]+ etb: .*undone: (SS|TT|FF) ' $(RECOVER_CASE_OUT)/recover.log | cut -c1-200)"; \
 	else \
-	  echo "FAIL case recover_lp: the batch was not undone (see $(RECOVER_CASE_OUT)/recover.log)"; exit 1; \
+	  echo "FAIL case recover_lp: no batch was undone on flat timing (see $(RECOVER_CASE_OUT)/recover.log)"; exit 1; \
 	fi

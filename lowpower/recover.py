@@ -226,7 +226,9 @@ def main():
             errors = []
             with open(prefix + ".log") as source:
                 errors = [line.strip() for line in source if "recover:" in line or line.startswith("Error")]
-            consequence = undo_batch(level, undo, changed, resized)
+            # a stage that stops before it lists its changes may have resized cells, so a
+            # level that may resize goes on with threshold changes alone
+            consequence = undo_batch(level, undo, changed, resized or level["resize"])
             row["verdict"] = ("undone: the stage failed" + (f" ({errors[-1]})" if errors else f" (see {prefix}.log)")
                               + f", {consequence}")
             rows.append(row)
