@@ -74,6 +74,26 @@ pictures-lp:
 	  IMAGE_PNG=runs/etb_1400_lp.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(LP_TOP)/image.log 2>&1
 	@ls -l runs/etb_hist_1400_lp.png runs/etb_1400_lp.png
 
+# excerpts of release 2.1's sign-off reports for runs/, with the runs' names given as
+# LP_HIST_RUN and LP_TOP_RUN and the commands as LP_HIST_COMMAND and LP_TOP_COMMAND
+LP_HIST_COMMAND ?= signoff run signoff/etb_hist_1400_lp.toml
+LP_TOP_COMMAND ?= signoff run signoff/etb_1400_lp.toml
+.PHONY: excerpts-lp
+excerpts-lp:
+	@test -n "$(LP_HIST_RUN)" -a -n "$(LP_TOP_RUN)" || { echo "FAIL excerpts-lp: give LP_HIST_RUN and LP_TOP_RUN"; exit 1; }
+	@$(PYTHON) scripts/signoff_excerpt.py --run $(LP_HIST_RUN) --command "$(LP_HIST_COMMAND)" \
+	  $(BUILD)/signoff/etb_hist_1400_lp/report.json runs/etb_hist_1400_lp.signoff.txt
+	@$(PYTHON) scripts/signoff_excerpt.py --run $(LP_TOP_RUN) --command "$(LP_TOP_COMMAND)" \
+	  $(BUILD)/signoff/etb_1400_lp/report.json runs/etb_1400_lp.signoff.txt
+	@head -3 runs/etb_hist_1400_lp.signoff.txt runs/etb_1400_lp.signoff.txt
+
+# the integration notes' tables of release 2.1's groups
+.PHONY: spare-tables-lp
+spare-tables-lp:
+	@$(call spare_groups,etb_hist,$(LP_HIST_FINAL)) --list /dev/null --table-only --table $(SPARE_TABLE_DIR)/spare_groups_etb_hist_1400_lp.rst
+	@$(call spare_groups,etb,$(LP_TOP_FINAL)) --list /dev/null --table-only --table $(SPARE_TABLE_DIR)/spare_groups_etb_1400_lp.rst
+	@sed -i 's/(make spare-tables)/(make spare-tables-lp)/' $(SPARE_TABLE_DIR)/spare_groups_etb_hist_1400_lp.rst $(SPARE_TABLE_DIR)/spare_groups_etb_1400_lp.rst
+
 # release 2.1's unit table, as release 2.0's in lowpower/power.mk
 $(eval $(call units_rule,lp,$(LP_HIST_FINAL),$(LP_TOP_FINAL),$(LP_HIST)/etb_hist.lef,$(LP_CHECK_SETTINGS)))
 power-units-lp: lowpower-sources
