@@ -433,6 +433,51 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,124 um2
+   * - etb_hist_1400_lp-signoff-1
+     - etb_hist
+     - release 2.1, sign-off with --record, PASS
+     - +12.7 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 1,075 um2
+   * - etb_1400_lp-signoff-1
+     - etb
+     - release 2.1's first top, sign-off with --record, FAIL (ir 2.136%)
+     - +12.4 ps
+     - 0
+     - +11.6 ps
+     - 0
+     - 0
+     - not kept
+   * - etb_1400_lp-signoff-2
+     - etb
+     - first recovery, sign-off with --record, FAIL (electrical; power, ir, levels not run)
+     - +11.6 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 4,072 um2
+   * - etb_hist_1400_lp-signoff-2
+     - etb_hist
+     - release 2.1 rebuilt, sign-off, PASS
+     - +12.7 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 1,075 um2
+   * - etb_1400_lp-signoff-3
+     - etb
+     - release 2.1, recovery stage, sign-off with --record, PASS
+     - +11.6 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 4,072 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -503,3 +548,15 @@ it rebuilt releases 1.1 to 1.4 and 2.0 with byte-identical GDS, signed off all f
 configurations and ran the project's checks on every release's layout in 173 minutes; only
 the top's spacing rule of releases 1.3 and 1.4 failed, as listed (record
 runs/clean-signoff-8.rst).
+Runs power-units-1400-1, gate-enables-lp-1, placed-power-1 and power-units-lp-1 took
+release 2.0's power apart by unit and measured release 2.1's levers (record
+runs/lowpower-units-1.rst); runs lowpower-place-1 to -6 and lowpower-route-1 to -3 laid out
+release 2.1's first full pass (record runs/lowpower-flow-1.rst); run ci-lp-1 timed CI with
+release 2.1's bench, levels and proof in release 2.0's place: 22 min 43 s beside other
+runs (record runs/ci-lp-1.rst).
+Runs etb_hist_1400_lp-signoff-1 and -2 and etb_1400_lp-signoff-1 to -3 sign off release
+2.1, and runs lowpower-ir-1 to -3 read the top's drop alone after each change made for it
+(record runs/lowpower-signoff-1.rst). Run lowpower-recover-1 is the top's recovery stage
+(record runs/lowpower-recover-1.rst), run power-units-lp-2 gives the final unit table
+(record runs/lowpower-units-2.rst), and run own-checks-lp-1 ran the project's checks on
+release 2.1's layouts (record runs/own-checks-lp-1.rst).

@@ -68,6 +68,29 @@ etb_1400,setup_slack_ns,0.012857
 etb_1400,synth_cells,19454
 etb_1400,timed_endpoints,21080
 etb_1400,wire_length_um,485525
+etb_1400_lp,bench_build_canon_cycles,259
+etb_1400_lp,bench_build_cycles,7379
+etb_1400_lp,bench_build_package_merge_cycles,5004
+etb_1400_lp,bench_build_sort_cycles,1830
+etb_1400_lp,bench_build_tans_cycles,286
+etb_1400_lp,bench_page_gap_cycles,263
+etb_1400_lp,bench_power_window_end_ns,17493.4
+etb_1400_lp,bench_power_window_start_ns,358.071
+etb_1400_lp,bench_table_interval_cycles,7383
+etb_1400_lp,bench_table_out_cycles,286
+etb_1400_lp,cell_area_um2,4071.8
+etb_1400_lp,core_area_um2,43464.7
+etb_1400_lp,die_area_um2,44425.8
+etb_1400_lp,excepted_endpoints,148
+etb_1400_lp,exceptions,12
+etb_1400_lp,hold_slack_ns,0.010692
+etb_1400_lp,max_delays_ns,10.714
+etb_1400_lp,period_ns,0.714
+etb_1400_lp,power_mw,284.419
+etb_1400_lp,setup_slack_ns,0.011645
+etb_1400_lp,synth_cells,19663
+etb_1400_lp,timed_endpoints,21080
+etb_1400_lp,wire_length_um,495464
 etb_eco,bench_build_canon_cycles,259
 etb_eco,bench_build_cycles,7379
 etb_eco,bench_build_package_merge_cycles,5004
@@ -180,6 +203,28 @@ etb_hist_1400,setup_slack_ns,0.007616
 etb_hist_1400,synth_cells,7742
 etb_hist_1400,timed_endpoints,5916
 etb_hist_1400,wire_length_um,48079.5
+etb_hist_1400_lp,bench_build_canon_cycles,259
+etb_hist_1400_lp,bench_build_cycles,7379
+etb_hist_1400_lp,bench_build_package_merge_cycles,5004
+etb_hist_1400_lp,bench_build_sort_cycles,1830
+etb_hist_1400_lp,bench_build_tans_cycles,286
+etb_hist_1400_lp,bench_page_gap_cycles,263
+etb_hist_1400_lp,bench_power_window_end_ns,17493.4
+etb_hist_1400_lp,bench_power_window_start_ns,358.071
+etb_hist_1400_lp,bench_table_interval_cycles,7383
+etb_hist_1400_lp,bench_table_out_cycles,286
+etb_hist_1400_lp,cell_area_um2,1074.97
+etb_hist_1400_lp,core_area_um2,5567.93
+etb_hist_1400_lp,die_area_um2,5897.32
+etb_hist_1400_lp,excepted_endpoints,0
+etb_hist_1400_lp,exceptions,4
+etb_hist_1400_lp,hold_slack_ns,0.01143
+etb_hist_1400_lp,period_ns,0.714
+etb_hist_1400_lp,power_mw,53.2239
+etb_hist_1400_lp,setup_slack_ns,0.012659
+etb_hist_1400_lp,synth_cells,7313
+etb_hist_1400_lp,timed_endpoints,5992
+etb_hist_1400_lp,wire_length_um,47219.6
 etb_hist_spare,bench_build_canon_cycles,259
 etb_hist_spare,bench_build_cycles,7379
 etb_hist_spare,bench_build_package_merge_cycles,5004
