@@ -701,22 +701,26 @@ is a fault of the plan that the implementation found; it was not in the review.
        from each enable's measured low fraction.
      - clock-pin slew at TT on both levels in sign-off, and the enables of every bank (make
        gate-enables-lp)
-     - passed: partition 26.1 ps; gates sized at the tree's own aim (run lowpower-place-4)
+     - passed: partition 26.1 ps, top 40.4 ps (runs etb_hist_1400_lp-signoff-2,
+       etb_1400_lp-signoff-3); gates sized at the tree's own aim (run lowpower-place-4)
    * - P4
      - Idle at most 1.82 mW, one partition at most 9.05 mW and the locked power goals sat
        below release 2.0's own figures.
      - minor
      - The targets use the recorded figures, 1.822 and 9.062 mW, held at three places.
      - the power check (make own-checks-lp) and the goals of both configurations
-     - passed: 1.634 and 7.051 mW; partition 53.22 mW of 54.3081
+     - passed: 1.618 and 7.026 mW (run own-checks-lp-1); partition 53.22 mW of 54.3081,
+       top 284.42 mW of 289.611
    * - P5
      - A recovery stopped at +5 ps a level leaves flat setup near +1.4 ps, since flat
        timing reads worse than a block alone.
      - minor
      - Each recovery batch is judged by flat timing at every corner and mode, and the last
        batch is undone below +5 ps.
-     - the recovery stage's record of each batch
-     - open
+     - the recovery stage's record of each batch, and its case (make recover-lp-case)
+     - passed: on the top, 4 batches kept and 1 undone by flat setup at -1.9 ps; flat setup
+       +9.8 ps and hold +8.4 ps after it (run lowpower-recover-1). The partition is not
+       recovered
    * - P6
      - Sign-off's checks compare the netlist with the patched RTL, and the bench checks
        tbl_data only while it is valid, so a patch that changes an output in other cycles
@@ -758,7 +762,7 @@ is a fault of the plan that the implementation found; it was not in the review.
      - Release 2.1's bench, levels and placed-partition proof with hints take release
        2.0's place in CI.
      - the CI run record with release 2.1
-     - open
+     - passed: 22 min 43 s beside other runs (run ci-lp-1)
    * - P11
      - The plan put the row bus on M7, the layer of least capacitance with tracks. M7 runs
        north to south in this kit, so a west-east bus crosses on it only in its turns.

@@ -1140,8 +1140,9 @@ configurations (run clean-signoff-8).
      - etb_metal_1300, etb_hist_spare_1300
    * - DDR5-5600
      - 1.4 GHz (0.714 ns)
-     - release 2.0's
-     - etb_1400, etb_hist_1400
+     - release 2.1's (section Release 2.1, the 1.4 GHz die with its power recovered);
+       release 2.0's stays buildable as the fallback
+     - etb_1400_lp, etb_hist_1400_lp; release 2.0's etb_1400, etb_hist_1400
 
 Slot, outline and pins
 ----------------------
@@ -1240,6 +1241,91 @@ Top groups of the 1.4 GHz die
 
 .. include:: spare_groups_etb_1400.rst
 
+Release 2.1, the 1.4 GHz die with its power recovered
+=====================================================
+
+Release 2.1 replaces release 2.0 as the DDR5-5600 die. It keeps release 2.0's function,
+register map, ports, outline, pins, clocks, budgets, bumps and supply pins, so a chip takes
+it in release 2.0's slot with no change (make check-pins-lp: both levels equal to the
+released abstracts, 123 and 1,530 pins). Its layouts are new, so its scan chains are
+stitched anew and release 2.0's test patterns do not apply. Both levels sign off at 0.714
+ns (runs etb_hist_1400_lp-signoff-2 and etb_1400_lp-signoff-3).
+
+Power
+-----
+
+Standard-cell power at TT and 0.714 ns, from the project's power check over the bench's
+windows (runs own-checks-1400-1 and own-checks-lp-1); sign-off's own power includes the
+macros and averages its whole workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Limit
+   * - full load
+     - 40.598 mW
+     - 32.258 mW
+     - 37.0 mW
+   * - clock network, registers, other logic, leakage at full load
+     - 8.908, 12.487, 19.092, 0.110 mW
+     - 6.695, 7.785, 17.658, 0.119 mW
+     -
+   * - idle
+     - 1.822 mW (4.5%)
+     - 1.618 mW (5.0%)
+     - 1.822 mW and 15%
+   * - one partition streaming
+     - 9.062 mW (22.3%)
+     - 7.026 mW (21.8%)
+     - 9.062 mW and 40%
+   * - sign-off's power, partition and top, with macros
+     - 54.308 and 289.611 mW
+     - 53.224 and 284.42 mW
+     - release 2.0's
+   * - static drop, top (sign-off)
+     - 1.84% VDD, 1.92% VSS
+     - 2.03% VDD, 1.71% VSS
+     - 2.1%
+   * - summed drop at 1.25 times full load, stated macro draws
+     - 2.11%
+     - 1.97%
+     - 3%
+
+For IR the macros' stated draws are release 2.0's (section 1.4 GHz die). The top's drop
+peak moved from the band's west end on VSS to its bottom rows at x = 151 um on VDD, under
+the row bus's repeaters.
+
+Hand-off views of release 2.1
+-----------------------------
+
+``make handoff`` also writes release 2.1's views of both levels, from the final databases
+build/etb_hist_1400_lp/7_eco and build/etb_1400_lp/8_recover, into
+build/handoff/etb_hist_1400_lp/ and build/handoff/etb_1400_lp/, with the file names of
+section Hand-off views of the 1.4 GHz die. The partition's timing views were each written
+in a session with one corner loaded.
+
+Spare groups of release 2.1
+---------------------------
+
+Both levels carry groups as in section Spare groups of the 1.4 GHz die, placed anew with
+the logic: 11 in each partition and 41 at the top, every functional register within 16.42
+and 19.22 um of a whole group (run own-checks-lp-1). The tables are generated from release
+2.1's final databases by scripts/spare_groups.py --table (make spare-tables-lp).
+
+Partition groups of release 2.1
+-------------------------------
+
+.. include:: spare_groups_etb_hist_1400_lp.rst
+
+Top groups of release 2.1
+-------------------------
+
+.. include:: spare_groups_etb_1400_lp.rst
+
 
 Releases
 ========
@@ -1270,6 +1356,10 @@ Releases
      - c7b5ccc
      - Release 1.4's function laid out anew at 0.714 ns, a separate die for DDR5-5600
        channels in release 1.4's slot, outline and pins.
+   * - 2.1
+     - fa46704
+     - Release 2.0 with its standard-cell power recovered, both levels laid out anew in
+       release 2.0's outline and pins; the DDR5-5600 die in release 2.0's place.
 
 Each release is built from its own commit: ``git checkout 2284b24`` for release 1.1 (or
 722bac1 for release 1.0) in a clean clone and ``make signoff`` rebuild that release's

@@ -658,6 +658,25 @@ Release 2.1's top ECO stage buffers only the clock nets whose pins are over the 
 Release 2.0's stage buffered every clock net longer than 80 um, and on release 2.1's top the
 buffers that it put into the trunk delayed the builder's launching branch by 68 ps.
 
+After its repair, the top's ECO stage sizes the row bus's repeaters and the hold buffers in
+front of its first stage down as far as their setup slack at SS, hold slack at FF and slew
+allow. These cells carry the bus's current through the band's bottom rows, where the top's
+drop peaks on VDD.
+
+A recovery stage follows the top's ECO stage. In batches of at most 1,000 cells, cells with
+60 ps of setup and 15 ps of hold to spare move to a slower threshold, and in the first batch
+to a smaller size; a batch stands only if flat timing of both levels, at every corner and
+mode and after extraction, keeps setup at SS and hold at FF at +5 ps or more, or no worse
+where they were under it. Cells through which no path is timed, such as the scan enable's
+tree, which the constraints hold constant in each mode, are left alone, since their slew
+is checked all the same. The partition is not recovered: the top is laid out on the
+partition's views, which a recovered partition would change.
+
+Release 2.1 draws 32.258 mW at full load (clock network 6.695, registers 7.785, other logic
+17.658, leakage 0.119 mW), idle 1.618 mW (5.0%) and one partition 7.026 mW (21.8%) (run own-checks-lp-1).
+The top's static drop is 2.03% (VDD) against the 2.1% share, over the plan's 1.9% aim (run
+etb_1400_lp-signoff-3).
+
 
 Resets
 ======

@@ -630,6 +630,26 @@ matters only while no write is pending, and forward_select without its reset, wh
 from the second reset cycle and read only with a pending write. Both look unobservable at
 the ports. They are not proved so, and no test was added for them.
 
+The recovery stage is a check of its own kind: flat timing of both levels at every corner
+and mode judges each batch, and a batch that costs it goes back. Its case
+(``make recover-lp-case``) runs the first batch on a copy of the top's ECO database with a
+floor far above every figure, so that any loss must undo it, and passes only if the log
+shows the batch undone on a flat figure. A first form of the case, with margins far below
+zero, passed on a stage that stopped on its own slack before flat timing saw the batch; it
+was mended to require the flat verdict (run lowpower-recover-1). The stage leaves alone
+cells with no timed path, because the flow's timer gives the scan enable's tree, which the
+constraints hold constant, no slew, while sign-off checks it: the first form of the
+recovery put one of its inverters at 346 ps against the 320 ps limit, and sign-off failed
+(run etb_1400_lp-signoff-2). No check of the project's own reads the slew of such nets;
+sign-off's electrical check is the one that does.
+
+On the top's final layout the flow's timer reads scan_in[32] into a row-bus stage's scan
+input at -14.1 ps in the functional mode, both before and after the recovery, where
+sign-off reads +11.6 ps and flat timing +9.8 ps. The flow's timer launches that port's
+budget from the clock of u_builder.u_tans.remainder[3][13] (544 ps at SS). The cause of the
+difference was not traced, so the flow's own top-level slack is not a figure that
+release 2.1's records rest on.
+
 Not checked
 ===========
 
