@@ -762,7 +762,8 @@ is a fault of the plan that the implementation found; it was not in the review.
      - Release 2.1's bench, levels and placed-partition proof with hints take release
        2.0's place in CI.
      - the CI run record with release 2.1
-     - passed: 22 min 43 s beside other runs (run ci-lp-1)
+     - passed: 22 min 43 s and 26 min 41 s, each beside other runs (runs ci-lp-1 and
+       ci-lp-2)
    * - P11
      - The plan put the row bus on M7, the layer of least capacitance with tracks. M7 runs
        north to south in this kit, so a west-east bus crosses on it only in its turns.

@@ -560,3 +560,5 @@ Runs etb_hist_1400_lp-signoff-1 and -2 and etb_1400_lp-signoff-1 to -3 sign off 
 (record runs/lowpower-recover-1.rst), run power-units-lp-2 gives the final unit table
 (record runs/lowpower-units-2.rst), and run own-checks-lp-1 ran the project's checks on
 release 2.1's layouts (record runs/own-checks-lp-1.rst).
+Run ci-lp-2 ran CI on commit fa46704 beside the clean-checkout run: 26 min 41 s, passed
+(record runs/ci-lp-2.rst).
