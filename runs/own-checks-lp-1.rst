@@ -48,3 +48,28 @@ runs/lowpower-units-2.rst. The shift-mode check clocks every register clock pin 
 tied to a constant, 7,988 of them behind a clock gate, and its hold is +8.4 ps at FF
 (release 2.0: +8.6 ps). The top's spacing rule now counts 41 whole groups against release
 2.0's 40: the planner placed one more group on release 2.1's placement.
+
+Release 2.0's flat timing was run again on release 2.0's layouts, rebuilt on the same
+machine from commit fa46704 (make check-flat-timing with release 2.0's check settings, as
+make own-checks-1400 gives them, from a make file outside the repository), to name its
+limiting paths beside release 2.1's. It gave release 2.0's recorded figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Flat figure
+     - Release 2.1
+     - Release 2.0
+   * - setup, SS, functional
+     - +9.8 ps, u_builder.build_total[15] to u_builder.u_tans.remainder[4][7]
+     - +9.3 ps, u_builder.state[0] to the sort list macro's wd_in[32]
+   * - hold, FF, functional
+     - +11.7 ps, u_hist2's BIST active flag to lane 3's register file read enable
+     - +11.4 ps, u_rowbus.row_out_data[78] to row_out_data[280]'s scan input
+   * - hold, SS, functional
+     - +35.5 ps, u_rowbus.row_out_data[248] to row_out_data[213]'s scan input
+     - +32.0 ps, u_builder.build_total[21] to build_total[26]'s scan input
+   * - hold, FF, shift
+     - +8.4 ps, apb_rst_n to u_apb.rst_logic_n
+     - +8.6 ps, apb_rst_n to u_apb.rst_logic_n
