@@ -754,7 +754,9 @@ is a fault of the plan that the implementation found; it was not in the review.
      - derivative/'s make files and tools/tools.mk are locked; release 2.1 has its own
        synthesis script and folder.
      - the lock check, and the rebuild of release 2.0 in the clean-checkout run
-     - lock passed; the clean-checkout run is open
+     - lock passed; the clean-checkout run rebuilt release 2.0 byte-identical and signed
+       off all sixteen configurations, but was stopped during the project checks (run
+       clean-signoff-9)
    * - P10
      - CI took 18 min 24 s with release 2.0's bench; release 2.1 needs its own bench and
        hints for its proof.

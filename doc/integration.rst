@@ -1249,7 +1249,9 @@ register map, ports, outline, pins, clocks, budgets, bumps and supply pins, so a
 it in release 2.0's slot with no change (make check-pins-lp: both levels equal to the
 released abstracts, 123 and 1,530 pins). Its layouts are new, so its scan chains are
 stitched anew and release 2.0's test patterns do not apply. Both levels sign off at 0.714
-ns (runs etb_hist_1400_lp-signoff-2 and etb_1400_lp-signoff-3).
+ns (runs etb_hist_1400_lp-signoff-2 and etb_1400_lp-signoff-3). Release 2.1 is commit
+fa46704: make signoff from a clean checkout of it rebuilt releases 1.1 to 2.1 with
+byte-identical GDS and signed off all sixteen configurations (run clean-signoff-9).
 
 Power
 -----

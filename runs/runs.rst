@@ -562,3 +562,7 @@ Runs etb_hist_1400_lp-signoff-1 and -2 and etb_1400_lp-signoff-1 to -3 sign off 
 release 2.1's layouts (record runs/own-checks-lp-1.rst).
 Run ci-lp-2 ran CI on commit fa46704 beside the clean-checkout run: 26 min 41 s, passed
 (record runs/ci-lp-2.rst).
+Run clean-signoff-9 ran make signoff from a clean checkout of release 2.1 (commit
+fa46704): it rebuilt releases 1.1 to 2.1 with byte-identical GDS and signed off all
+sixteen configurations in under four hours, and was stopped during the project checks that
+follow (record runs/clean-signoff-9.rst).
