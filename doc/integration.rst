@@ -689,9 +689,10 @@ The reset ends every transfer of the clk domain in flight. A beat accepted up to
 or sixth clk edge after step 1 still completes, but it belongs to the state that the reset
 discards. Pages in progress, drains, staged pages, the table being built and both buffered
 tables are lost, so every page whose table has not fully left on the link is lost with
-them. The page encoder can tell from the headers (partition and page number) which tables
-arrived, and each page source sends the lost pages again from their first beat once its
-pgN_ready rises. A table partly sent on the link ends without tbl_last, and the next beat on
+them. A page encoder told of the reset out of band (Colborne-ETB interface, section Resets
+at the pins) can tell from the headers (partition and page number) which tables arrived,
+and each page source sends the lost pages again from their first beat once its pgN_ready
+rises. A table partly sent on the link ends without tbl_last, and the next beat on
 the link is the header of a new table. Page numbers start again from 0, and the builder
 serves partition 0 first.
 
@@ -762,8 +763,10 @@ Colborne-ETB interface, section APB.
      - read STATUS (0x008) until bit 0 (BIST_ACK) is 1
      - the fail registers are valid
    * - 3
-     - read STATUS bit 3, BIST_FAIL_HIST (0x00C) and BIST_FAIL_TOP (0x010)
-     - a set bit marks a failed macro
+     - read STATUS bit 3, BIST_FAIL_HIST (0x00C) and BIST_FAIL_TOP (0x010), and then STATUS
+       again
+     - a set bit marks a failed macro. The fail registers hold the result only if BIST_ACK
+       still reads 1.
    * - 4
      - write CTRL = 0
      - BIST_ACK falls, and the partitions accept pages again
@@ -810,7 +813,8 @@ apb_rst_n sets CORE_RESET_SEEN, and check it whenever it waits for BIST_ACK:
      - EVENTS reads 0 once the core is out of reset. If it reads 1, the core reset again,
        and the step repeats.
    * - 1 to 5
-     - the BIST steps above, reading EVENTS with each poll of STATUS in step 2
+     - the BIST steps above, reading EVENTS and CTRL with each poll of STATUS in step 2.
+       CTRL = 0 means that an APB reset withdrew the request, which software writes again.
      - while EVENTS reads 0, no core reset has fallen since it was cleared
    * - re-arm
      - if EVENTS reads 1 while BIST_REQ is held: write EVENTS = 1, read STATUS until

@@ -25,8 +25,8 @@ Ports of etb
      - in
      - 1
      -
-     - core clock, 1.2 GHz or 1.3 GHz in func by speed grade (Colborne-ETB specification,
-       section Speed grades), 100 MHz in shift
+     - core clock, 1.2 GHz, 1.3 GHz or 1.4 GHz in func by speed grade (Colborne-ETB
+       specification, section Speed grades), 100 MHz in shift
    * - rst_n
      - in
      - 1
@@ -36,7 +36,8 @@ Ports of etb
      - in
      - 1
      -
-     - APB clock, 100 MHz, asynchronous to clk
+     - APB clock, 100 MHz, asynchronous to clk. apb_clk may stop while clk runs. A core reset
+       that begins and ends while it is stopped sets no EVENTS bit.
    * - apb_rst_n
      - in
      - 1
@@ -511,8 +512,9 @@ change in the core reaches STATUS at the second or third apb_clk edge after it. 
 separately, and a read made as BIST_BUSY falls and BIST_ACK rises can show both set or
 both clear. A core reset of the minimum length sets CORE_RESET for at least one apb_clk
 cycle, which a read sees only if its setup phase ends in that cycle. Polling is sure to see
-a core reset only if it lasts more than two apb_clk periods, 25 clk edges at 1.2 GHz and 27
-at 1.3 GHz. BIST_FAIL, BIST_FAIL_HIST and BIST_FAIL_TOP read 0 while BIST_ACK reads 0.
+a core reset only if it lasts more than two apb_clk periods, 25 clk edges at 1.2 GHz, 27
+at 1.3 GHz and 29 at 1.4 GHz. BIST_FAIL, BIST_FAIL_HIST and BIST_FAIL_TOP read 0 while
+BIST_ACK reads 0.
 
 EVENTS.CORE_RESET_SEEN records a core reset that polling of STATUS can miss. It is set at
 every apb_clk edge at which STATUS.CORE_RESET is set, so a core reset of the minimum length
@@ -576,6 +578,7 @@ A core reset during steps 2 to 4 sets the bit again, and the sequence repeats.
 
 If BIST_REQ falls during a run, by a write or by an APB reset, the run goes on to its end
 and stops without BIST_ACK. BIST_BUSY and bist_run then fall, and the fail registers read 0.
+If BIST_REQ is 1 again when the test ends, the run ends with BIST_ACK.
 
 The table link must be able to send for step 2 to end, so a BIST run waits while the page
 encoder holds tbl_ready low. A page that never ends (no pgN_last) holds it too. The core
@@ -688,7 +691,8 @@ changes.
    * - later
      - tbl_valid stays low until the first table after reset is finished. A table that was
        on the link when rst_n fell ends without tbl_last, and the next beat on the link is a
-       header.
+       header. No bit marks a header, so a page encoder that is not reset with the core must
+       learn of a core reset out of band.
 
 .. list-table:: apb_rst_n asserted and released
    :header-rows: 1
@@ -773,20 +777,23 @@ CORE_RESET is 0 before it reads EVENTS, and EVENTS then reads 1.
 
 .. list-table:: Lengths of a software reset
    :header-rows: 1
-   :widths: 40 16 22 22
+   :widths: 34 15 17 17 17
 
    * - Writes
      - CORE_RST is 1 for
      - Core reset at 1.2 GHz
      - Core reset at 1.3 GHz
+     - Core reset at 1.4 GHz
    * - a write of 1, then a write of 0 in the next transfer
      - 20 ns
      - 23 to 25 clk edges
      - 25 to 27 clk edges
+     - 27 to 29 clk edges
    * - a write of 1 completing at the third apb_clk edge of an APB reset
      - 10 ns
      - 11 to 13 clk edges
      - 12 to 14 clk edges
+     - 13 to 15 clk edges
 
 These lengths are computed from the clk periods, with the edge at either end of the pulse
 resolving either way in the synchronizer. In the testbench, whose simulators resolve no
@@ -795,8 +802,8 @@ and the write at the third edge 12 and 13 (run metal-bench-1). CORE_RST stays 1
 for at least two apb_clk periods between a write of 1 and a write of 0, because every APB
 transfer takes two, so every software reset that no APB reset cuts short exceeds the
 16-edge minimum of a core reset (Colborne-ETB specification, section Minimum lengths). It
-does not always exceed the 25 and 27 edges that a poll of STATUS needs to be sure of seeing
-a core reset (section APB). Software learns that the reset took place from
+does not always exceed the 25, 27 and 29 edges that a poll of STATUS needs to be sure of
+seeing a core reset (section APB). Software learns that the reset took place from
 EVENTS.CORE_RESET_SEEN, which every write pair sets.
 
 The second row is the shortest software reset. A write of CORE_RST = 1 whose access phase

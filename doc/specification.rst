@@ -931,8 +931,10 @@ bist_done rises with bist_fail valid.
 
 bist_done falls at the first edge at which the partition sees bist_run low. If bist_run
 falls before the test ends, the test and the clear still run to their end, and bist_done is
-then high for exactly one cycle. bist_fail clears at reset and at the start of each run,
-holds until the next run, and has meaning only while bist_done is high.
+then high for exactly one cycle. If bist_run falls before the test has begun, no test runs
+and bist_done stays low. pg_ready can rise from the edge after bist_done falls. bist_fail
+clears at reset and at the start of each run, holds until the next run, and has meaning
+only while bist_done is high.
 
 LANES
 -----
