@@ -229,3 +229,7 @@ include lowpower/equiv.mk
 include lowpower/designs.mk
 include lowpower/recover.mk
 include lowpower/handoff.mk
+include failvec/failvec.mk
+include failvec/bench.mk
+include failvec/checks.mk
+include failvec/handoff.mk

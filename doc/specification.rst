@@ -1073,8 +1073,9 @@ request held through a core reset must therefore be withdrawn and set again.
 The top's March C- runs on all 8 macros at once through their wrappers' test ports, one
 read or one write a cycle, and each read-write element reads an address and writes it in the
 next cycle. The address counter counts up and is inverted for the two descending elements.
-The fail registers load at the edge that leaves CHECK, hold until the end of the next run,
-and clear at reset. A request that falls during a run, by a write or an APB reset, does not
+The fail registers load at the edge that leaves CHECK outside reset and hold until the
+next run loads them. They have no reset, because the APB unit reads them for up to three
+apb_clk edges after a core reset clears the acknowledge (section Clocks and modes). A request that falls during a run, by a write or an APB reset, does not
 abort it, and the run returns from CHECK to IDLE without an acknowledge. A partition whose
 page never ends, or a builder that cannot become idle because tbl_ready is held low, keeps
 the sequencer in QUIESCE with BUSY high. There is no time-out, and only a core reset ends the
