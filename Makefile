@@ -156,7 +156,8 @@ bumps: signoff/etb.bumps.toml
 # since the top's check of its levels reads the partition's run at the same grade, then
 # release 1.2's ECO on the top, release 1.3's spare cells on both levels, release 1.4's
 # metal-only change on the top, release 2.0's 1.4 GHz die and release 2.1's power recovery
-# on it, then the project's own checks on each release's layout, and the floorplan check of
+# on it, and releases 1.5's and 2.2's metal-only change on the tops of releases 1.4 and 2.1,
+# then the project's own checks on each release's layout, and the floorplan check of
 # release 2.0's placed levels, which CI ran before release 2.1 took its place.
 # All of them go ahead, and the target fails if any does. The sub-make is named through
 # a variable of its own, so that a dry run (make -n) prints these lines and runs none.
@@ -167,7 +168,8 @@ signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds s
   $(BUILD)/etb_eco/etb.gds $(BUILD)/etb_eco/1_synth.v eco-sources \
   $(BUILD)/etb_hist_spare/etb_hist.gds $(foreach c,$(VIEW_CORNERS),$(BUILD)/etb_hist_spare/etb_hist.$(c).lib) \
   $(BUILD)/etb_hist_spare/etb_hist.lef $(BUILD)/etb_spare/etb.gds \
-  $(BUILD)/etb_metal/etb.gds $(BUILD)/etb_metal/1_synth.v metal-sources derivative-layouts lowpower-layouts
+  $(BUILD)/etb_metal/etb.gds $(BUILD)/etb_metal/1_synth.v metal-sources derivative-layouts lowpower-layouts \
+  failvec-layouts
 	@status=0; \
 	$(SIGNOFF) run signoff/etb_hist.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_hist_1300.toml || status=1; \
@@ -185,6 +187,9 @@ signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds s
 	$(SIGNOFF) run signoff/etb_1400.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_hist_1400_lp.toml || status=1; \
 	$(SIGNOFF) run signoff/etb_1400_lp.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_failvec.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_failvec_1300.toml || status=1; \
+	$(SIGNOFF) run signoff/etb_1400_failvec.toml || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks-eco || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks-spare || status=1; \
@@ -192,6 +197,8 @@ signoff: $(BUILD)/etb_hist/etb_hist.gds abstract-etb_hist $(BUILD)/etb/etb.gds s
 	$(SIGNOFF_SUBMAKE) own-checks-1400 || status=1; \
 	$(SIGNOFF_SUBMAKE) check-etb_hist_1400 check-etb_1400 check-floorplan-1400-case || status=1; \
 	$(SIGNOFF_SUBMAKE) own-checks-lp || status=1; \
+	$(SIGNOFF_SUBMAKE) own-checks-failvec || status=1; \
+	$(SIGNOFF_SUBMAKE) own-checks-failvec-lp || status=1; \
 	exit $$status
 
 # the flow's part of continuous integration: the partition through global placement and its floorplan check

@@ -19,7 +19,23 @@ FAILVEC_LP_CHECK_SETTINGS = CHECK_GRADES=$(LP_GRADE) GRADES_LABEL=$(LP_GRADE) gr
 FAILVEC_LP_LAYOUT_SETTINGS = DERIVATIVE_HIST_FINAL=$(LP_HIST_FINAL) DERIVATIVE_TOP_FINAL=$(FAILVEC_LP_FINAL) \
   DERIVATIVE_CHECK_HIST_VIEWS=$(LP_HIST) DERIVATIVE_CHECK_TOP_VIEWS=$(FAILVEC_LP) DERIVATIVE_CHECKS_OUT=$(FAILVEC_LP_CHECKS_OUT)
 
-.PHONY: own-checks-failvec own-checks-failvec-lp
+.PHONY: own-checks-failvec own-checks-failvec-lp check-pins-failvec
+
+# each changed top's pins against the release that it mends
+check-pins-failvec: $(METAL_BUILD)/etb.lef $(FAILVEC_METAL)/etb.lef $(LP_TOP)/etb.lef $(FAILVEC_LP)/etb.lef
+	@mkdir -p $(FAILVEC_CHECKS_OUT)/pins
+	@status=0; \
+	for pair in $(METAL_BUILD):1.4:$(FAILVEC_METAL):1.5 $(LP_TOP):2.1:$(FAILVEC_LP):2.2; do \
+	  IFS=: read reference released folder release <<< "$$pair"; \
+	  log=$(FAILVEC_CHECKS_OUT)/pins/etb_$$release.txt; \
+	  $(PYTHON) scripts/pin_compare.py --level etb --names "release $$released" "release $$release" \
+	    $$reference/etb.lef $$folder/etb.lef > $$log 2>&1; result=$$?; tail -n 1 $$log; \
+	  if [ $$result -ne 0 ] || ! grep -q "^PASS pin comparison etb:" $$log; then \
+	    grep -q "^FAIL pin comparison etb:" $$log || echo "FAIL pin comparison etb: no verdict (see $$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 own-checks-failvec: failvec-sources $(FAILVEC_METAL_FINAL).odb $(SPARE_HIST_FINAL).odb \
   $(foreach c,$(VIEW_CORNERS),$(SPARE_HIST_VIEWS)/etb_hist.$(c).lib)
@@ -27,8 +43,9 @@ own-checks-failvec: failvec-sources $(FAILVEC_METAL_FINAL).odb $(SPARE_HIST_FINA
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks $(FAILVEC_CHECK_SETTINGS) || failed=own-checks; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-spare-spacing \
 	  SPARE_TOP_FINAL=$(FAILVEC_METAL_FINAL) SPACING_OUT=$(FAILVEC_CHECKS_OUT)/spacing || failed="$$failed check-spare-spacing"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-pins-failvec || failed="$$failed check-pins-failvec"; \
 	[ -z "$$failed" ] || { echo "FAIL own checks failvec: $$failed"; exit 1; }; \
-	echo "PASS own checks failvec: own-checks check-spare-spacing"
+	echo "PASS own checks failvec: own-checks check-spare-spacing check-pins-failvec"
 
 own-checks-failvec-lp: failvec-sources $(FAILVEC_LP_FINAL).odb
 	@failed=; \
@@ -36,3 +53,31 @@ own-checks-failvec-lp: failvec-sources $(FAILVEC_LP_FINAL).odb
 	$(lowpower_make) check-spare-spacing-1400 $(FAILVEC_LP_LAYOUT_SETTINGS) || failed="$$failed check-spare-spacing-1400"; \
 	[ -z "$$failed" ] || { echo "FAIL own checks failvec lp: $$failed"; exit 1; }; \
 	echo "PASS own checks failvec lp: own-checks check-spare-spacing-1400"
+
+# excerpts of the sign-off reports for runs/, the runs given as FAILVEC_RUNS, pairs of a
+# configuration and its run's name (etb_failvec:etb_failvec-signoff-1)
+.PHONY: excerpts-failvec
+excerpts-failvec:
+	@test -n "$(FAILVEC_RUNS)" || { echo "FAIL excerpts-failvec: give FAILVEC_RUNS as configuration:run pairs"; exit 1; }
+	@for pair in $(FAILVEC_RUNS); do \
+	  config=$${pair%%:*}; run=$${pair#*:}; \
+	  $(PYTHON) scripts/signoff_excerpt.py --run $$run --command "signoff run signoff/$$config.toml --record" \
+	    $(BUILD)/signoff/$$config/report.json runs/$$config.signoff.txt || exit 1; \
+	  head -3 runs/$$config.signoff.txt; \
+	done
+
+# the drc windows that hold each change's new wires, and the runs that drew them; seeded
+# runs of the drc check with their own --out are added to FAILVEC_DRC_RUNS or
+# FAILVEC_LP_DRC_RUNS
+FAILVEC_DRC_RUNS ?= $(SIGNOFF_RUNS)/etb_failvec $(SIGNOFF_RUNS)/etb_failvec_1300
+FAILVEC_LP_DRC_RUNS ?= $(SIGNOFF_RUNS)/etb_1400_failvec
+.PHONY: drc-windows-failvec
+drc-windows-failvec:
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drc-windows DRC_WINDOWS_DEF=$(FAILVEC_METAL_FINAL).def \
+	  DRC_WINDOWS_START=$(METAL_BUILD)/$(METAL_STAGE).def DRC_WINDOWS_NETS=$(FAILVEC_METAL_FINAL)_nets.txt \
+	  DRC_WINDOWS_OUT=$(FAILVEC_CHECKS_OUT)/drc_windows DRC_WINDOWS_RUNS="$(FAILVEC_DRC_RUNS)" || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drc-windows DRC_WINDOWS_DEF=$(FAILVEC_LP_FINAL).def \
+	  DRC_WINDOWS_START=$(LP_TOP_FINAL).def DRC_WINDOWS_NETS=$(FAILVEC_LP_FINAL)_nets.txt \
+	  DRC_WINDOWS_OUT=$(FAILVEC_LP_CHECKS_OUT)/drc_windows DRC_WINDOWS_RUNS="$(FAILVEC_LP_DRC_RUNS)" || status=1; \
+	exit $$status

@@ -146,4 +146,28 @@ check-failvec-designs-case:
 	@$(call expect_fail,$(PYTHON) scripts/failvec_design.py --copies $(FAILVEC_METAL) --patches $(FAILVEC_METAL_PATCHES) \
 	  --pair designs/etb_metal.json $(CASES_OUT)/etb_failvec.json --check,failvec_design,differs from designs/etb_metal.json)
 
-ci: check-failvec-designs check-failvec-designs-case
+ci: check-failvec-designs check-failvec-designs-case sim-failvec sim-cases-failvec
+
+# a picture of each die's change: the touched nets and the cells on them
+.PHONY: failvec-pictures
+failvec-pictures: $(FAILVEC_METAL_FINAL).def $(FAILVEC_LP_FINAL).def
+	@$(PYTHON) scripts/metal_picture_def.py --def $(FAILVEC_METAL_FINAL).def --nets $(FAILVEC_METAL_FINAL)_nets.txt \
+	  --keep NO_MASTER --out $(FAILVEC_METAL)/picture.def
+	@IMAGE_KIND=metal IMAGE_LEFS="$(call image_lefs,etb)" IMAGE_DEF=$(FAILVEC_METAL)/picture.def IMAGE_WIDTH=1600 \
+	  IMAGE_AREA="108 12 144 40" IMAGE_PNG=runs/etb_failvec.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(FAILVEC_METAL)/image.log 2>&1
+	@$(PYTHON) scripts/metal_picture_def.py --def $(FAILVEC_LP_FINAL).def --nets $(FAILVEC_LP_FINAL)_nets.txt \
+	  --keep NO_MASTER --out $(FAILVEC_LP)/picture.def
+	@IMAGE_KIND=metal IMAGE_LEFS="$(call image_lefs,etb)" IMAGE_DEF=$(FAILVEC_LP)/picture.def IMAGE_WIDTH=1600 \
+	  IMAGE_AREA="104 0 154 40" IMAGE_PNG=runs/etb_1400_failvec.png $(IMAGE_OPENROAD) scripts/layout_image.tcl > $(FAILVEC_LP)/image.log 2>&1
+	@ls -l runs/etb_failvec.png runs/etb_1400_failvec.png
+
+# the mask layers that each die's change alters, against the release that it mends
+.PHONY: failvec-masks
+failvec-masks: $(METAL_BUILD)/etb.gds $(FAILVEC_METAL)/etb.gds $(LP_TOP)/etb.gds $(FAILVEC_LP)/etb.gds
+	@mkdir -p $(BUILD)/checks_failvec/masks
+	@$(gds_layers) $(METAL_BUILD)/etb.gds $(FAILVEC_METAL)/etb.gds --names "release 1.4" "release 1.5" \
+	  --caption "Mask layers of etb, release 1.4 against release 1.5" --table doc/masks_etb_failvec.rst --table-target failvec-masks \
+	  --summary $(BUILD)/checks_failvec/masks/etb_failvec.txt
+	@$(gds_layers) $(LP_TOP)/etb.gds $(FAILVEC_LP)/etb.gds --names "release 2.1" "release 2.2" \
+	  --caption "Mask layers of etb, release 2.1 against release 2.2" --table doc/masks_etb_1400_failvec.rst --table-target failvec-masks \
+	  --summary $(BUILD)/checks_failvec/masks/etb_1400_failvec.txt

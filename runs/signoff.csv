@@ -68,6 +68,29 @@ etb_1400,setup_slack_ns,0.012857
 etb_1400,synth_cells,19454
 etb_1400,timed_endpoints,21080
 etb_1400,wire_length_um,485525
+etb_1400_failvec,bench_build_canon_cycles,259
+etb_1400_failvec,bench_build_cycles,7379
+etb_1400_failvec,bench_build_package_merge_cycles,5004
+etb_1400_failvec,bench_build_sort_cycles,1830
+etb_1400_failvec,bench_build_tans_cycles,286
+etb_1400_failvec,bench_page_gap_cycles,263
+etb_1400_failvec,bench_power_window_end_ns,17493.4
+etb_1400_failvec,bench_power_window_start_ns,358.071
+etb_1400_failvec,bench_table_interval_cycles,7383
+etb_1400_failvec,bench_table_out_cycles,286
+etb_1400_failvec,cell_area_um2,4071.8
+etb_1400_failvec,core_area_um2,43464.7
+etb_1400_failvec,die_area_um2,44425.8
+etb_1400_failvec,excepted_endpoints,148
+etb_1400_failvec,exceptions,12
+etb_1400_failvec,hold_slack_ns,0.010692
+etb_1400_failvec,max_delays_ns,10.714
+etb_1400_failvec,period_ns,0.714
+etb_1400_failvec,power_mw,284.419
+etb_1400_failvec,setup_slack_ns,0.011645
+etb_1400_failvec,synth_cells,19494
+etb_1400_failvec,timed_endpoints,21080
+etb_1400_failvec,wire_length_um,495465
 etb_1400_lp,bench_build_canon_cycles,259
 etb_1400_lp,bench_build_cycles,7379
 etb_1400_lp,bench_build_package_merge_cycles,5004
@@ -137,6 +160,52 @@ etb_eco_1300,setup_slack_ns,0.012829
 etb_eco_1300,synth_cells,19270
 etb_eco_1300,timed_endpoints,21068
 etb_eco_1300,wire_length_um,461050
+etb_failvec,bench_build_canon_cycles,259
+etb_failvec,bench_build_cycles,7379
+etb_failvec,bench_build_package_merge_cycles,5004
+etb_failvec,bench_build_sort_cycles,1830
+etb_failvec,bench_build_tans_cycles,286
+etb_failvec,bench_page_gap_cycles,263
+etb_failvec,bench_power_window_end_ns,20396.4
+etb_failvec,bench_power_window_start_ns,405.254
+etb_failvec,bench_table_interval_cycles,7383
+etb_failvec,bench_table_out_cycles,285
+etb_failvec,cell_area_um2,4077.66
+etb_failvec,core_area_um2,43464.7
+etb_failvec,die_area_um2,44425.8
+etb_failvec,excepted_endpoints,148
+etb_failvec,exceptions,12
+etb_failvec,hold_slack_ns,0.009356
+etb_failvec,max_delays_ns,10.833
+etb_failvec,period_ns,0.833
+etb_failvec,power_mw,248.407
+etb_failvec,setup_slack_ns,0.044296
+etb_failvec,synth_cells,19357
+etb_failvec,timed_endpoints,21080
+etb_failvec,wire_length_um,462187
+etb_failvec_1300,bench_build_canon_cycles,259
+etb_failvec_1300,bench_build_cycles,7379
+etb_failvec_1300,bench_build_package_merge_cycles,5004
+etb_failvec_1300,bench_build_sort_cycles,1830
+etb_failvec_1300,bench_build_tans_cycles,286
+etb_failvec_1300,bench_page_gap_cycles,263
+etb_failvec_1300,bench_power_window_end_ns,18834.7
+etb_failvec_1300,bench_power_window_start_ns,379.501
+etb_failvec_1300,bench_table_interval_cycles,7383
+etb_failvec_1300,bench_table_out_cycles,285
+etb_failvec_1300,cell_area_um2,4077.66
+etb_failvec_1300,core_area_um2,43464.7
+etb_failvec_1300,die_area_um2,44425.8
+etb_failvec_1300,excepted_endpoints,148
+etb_failvec_1300,exceptions,12
+etb_failvec_1300,hold_slack_ns,0.009356
+etb_failvec_1300,max_delays_ns,10.769
+etb_failvec_1300,period_ns,0.769
+etb_failvec_1300,power_mw,268.831
+etb_failvec_1300,setup_slack_ns,0.012296
+etb_failvec_1300,synth_cells,19357
+etb_failvec_1300,timed_endpoints,21080
+etb_failvec_1300,wire_length_um,462187
 etb_hist,bench_build_canon_cycles,259
 etb_hist,bench_build_cycles,7379
 etb_hist,bench_build_package_merge_cycles,5004
