@@ -10,8 +10,11 @@ table-building top in a band along its south edge. It comes in two speed grades 
 layout, 1.2 GHz for DDR5-4800 channels and 1.3 GHz for DDR5-5200 channels (Colborne-ETB
 specification, section Speed grades). Release 2.0 adds a separate die at 1.4 GHz for
 DDR5-5600 channels, in the same slot and with the same outline and pins (section 1.4 GHz
-die). Apart from that section and the table of releases, this document describes release
-1.4's die.
+die). Releases 1.5 and 2.2 are release 1.4's and release 2.1's dies with the BIST fail
+registers kept through a core reset, and they are the two dies that ship (section Releases
+1.5 and 2.2, the fail registers through a core reset). Apart from the sections on the
+1.4 GHz die and the table of releases, this document describes release 1.4's die, which
+release 1.5 changes in metal alone.
 
 Release 1.4 is release 1.3 with a software core reset, CTRL.CORE_RST (Colborne-ETB
 interface, section Software core reset), built from the top's spare cells in metal alone
@@ -1333,6 +1336,53 @@ Top groups of release 2.1
 .. include:: spare_groups_etb_1400_lp.rst
 
 
+Releases 1.5 and 2.2, the fail registers through a core reset
+==============================================================
+
+In every release before 1.5 and 2.2 a core reset, by rst_n or by CTRL.CORE_RST, clears
+BIST_FAIL_HIST and BIST_FAIL_TOP one clk edge after it clears the acknowledge, while the APB
+unit still reads STATUS.BIST_ACK = 1 for up to two more apb_clk edges. A read of STATUS or of
+a fail register in that window finds a part with a failing macro passing, and a read of
+STATUS placed straight after a write of CTRL = 0x3 always lands in it. Releases 1.5 and 2.2
+give the fail registers no reset (Colborne-ETB specification, section BIST sequencer): they
+load at the edge that leaves CHECK outside reset, so they hold the run's result for as long
+as STATUS reads BIST_ACK = 1. Software needs no change, and the BIST steps of section BIST
+hold for every release.
+
+Release 1.5 is release 1.4's die for DDR5-4800 and DDR5-5200 channels and release 2.2 is
+release 2.1's for DDR5-5600 channels. Each is changed on its final top database in metal
+alone (failvec/fail_hold.tcl): the BIST unit's load enable of the fail registers, CHECK or
+rst_logic_n low, becomes CHECK and rst_logic_n through a spare AND2 and a spare inverter of
+the group nearest to it, spare_etb_09 on release 1.5 and spare_etb_17 on release 2.2. On
+release 1.5 the enable's reset term is tied low by the group's tie cell, and on release 2.2
+the AND2 takes the place of the enable's OR2, which stays in place with its output open.
+No cell is added, removed, resized or moved, and five nets are routed with every other wire
+held. The partitions, pins, abstracts, outlines and clock trees are those of releases 1.4
+and 2.1, and the used group is no longer whole.
+
+Masks changed by releases 1.5 and 2.2
+-------------------------------------
+
+Release 1.5 changes the top's wiring and vias from M2 to M7 and V1 to V6, and release 2.2
+from M2 to M5 and V1 to V4. Every other layer, M1 included, is that of the release that
+each mends. The tables are written by scripts/gds_layers.py (make failvec-masks).
+
+.. include:: masks_etb_failvec.rst
+
+.. include:: masks_etb_1400_failvec.rst
+
+Hand-off views of releases 1.5 and 2.2
+--------------------------------------
+
+``make handoff`` also writes the top's views of both releases, from
+build/etb_failvec/11_failvec and build/etb_1400_failvec/9_failvec, into
+build/handoff/etb_failvec/ and build/handoff/etb_1400_failvec/, with the file names of
+section Hand-off views and section Hand-off views of the 1.4 GHz die. Each die keeps its
+partition's views: release 1.3's in build/handoff/etb_hist/ for release 1.5 and release
+2.1's in build/handoff/etb_hist_1400_lp/ for release 2.2. The top's abstract equals that
+of the release it mends.
+
+
 Releases
 ========
 
@@ -1366,6 +1416,14 @@ Releases
      - fa46704
      - Release 2.0 with its standard-cell power recovered, both levels laid out anew in
        release 2.0's outline and pins; the DDR5-5600 die in release 2.0's place.
+   * - 1.5
+     - 93376b2
+     - Release 1.4 with the fail registers kept through a core reset, in metal alone; the
+       DDR5-4800 and DDR5-5200 die.
+   * - 2.2
+     - 93376b2
+     - Release 2.1 with the fail registers kept through a core reset, in metal alone; the
+       DDR5-5600 die.
 
 Each release is built from its own commit: ``git checkout 2284b24`` for release 1.1 (or
 722bac1 for release 1.0) in a clean clone and ``make signoff`` rebuild that release's
@@ -1396,3 +1454,10 @@ clean-signoff-8). Release 2.0's views are a separate die's: its abstracts equal 
 1.4's in outline and every pin, and its GDS, netlists, parasitics and timing views are its
 own.
 
+
+The checkout of releases 1.5 and 2.2 (``git checkout 93376b2``) holds every earlier release
+unchanged, and ``make failvec-layouts`` builds both changed tops on the final top databases
+of releases 1.4 and 2.1. There ``make signoff`` builds every release and runs all nineteen
+configurations; no clean-checkout run of it was made at this commit. The hand-off views of
+release 1.5 differ from release 1.4's, and those of release 2.2 from release 2.1's, only in
+the top's GDS, netlist, parasitics and timing views.

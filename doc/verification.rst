@@ -650,6 +650,48 @@ budget from the clock of u_builder.u_tans.remainder[3][13] (544 ps at SS). The c
 difference was not traced, so the flow's own top-level slack is not a figure that
 release 2.1's records rest on.
 
+Fail registers through a core reset
+===================================
+
+Releases 1.5 and 2.2 add one test to the bench and two of its rounds to the bist run, in a
+patch of their own (failvec/etb_tb.patch) on copies of release 1.4's and release 2.1's
+benches. Each round puts one stuck cell in staging macro 0 (word 17, bit 3 at 1) or in lane
+5 of partition 2 (word 40, bit 21 at 0), runs BIST to BIST_ACK, resets the core and reads
+STATUS, BIST_FAIL_HIST and BIST_FAIL_TOP in twelve back-to-back transfers. The reset is a
+16-edge rst_n pulse at eight phases against apb_clk or a write of CTRL = 0x3 followed by
+the reads. A read loaded at the first or second apb_clk edge after the reset's leaves fall
+must return STATUS 0x9 or the failing bit, STATUS never reads BIST_ACK = 1 with BIST_FAIL =
+0, a fail register read ahead of a STATUS read with BIST_ACK = 1 must show its bit, and
+once STATUS reads BIST_ACK = 0 the fail registers read 0. The test counts the reads that
+landed in that window while they had a bit to show and fails if a register was never
+read there, for either kind of reset.
+
+tests/fail_watch.sv binds a watch into the APB unit that fails the run when fail_hist or
+fail_top changes while ack_sync is high. Sign-off's bench may not reach inside the design,
+so the watch is added only by the project's own runs (``make sim-failvec``: the twelve runs
+and the test on both dies at 0.833, 0.769 and 0.714 ns, all of them passing). A netlist has
+no etb_apb module, and there the test prints that the watch is unbound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Check
+     - Content
+     - Run
+   * - the test on the mended RTL
+     - passes at all three periods; reads in the window by rst_n 2, 2 and 2, by CTRL = 0x3
+       2, 1 and 1 (STATUS, BIST_FAIL_HIST, BIST_FAIL_TOP); the fail vectors changed 8
+       times, each while ack_sync was low
+     - make sim-failvec
+   * - the test on the RTL without the mend
+     - fails on both dies: STATUS 0x00000001 loaded at apb_clk edge 1 after the leaves fell,
+       and the watch fires one clk edge after BIST_ACK falls in every round
+     - make sim-cases-failvec
+   * - the bist run as sign-off runs it, without the watch, on the RTL without the mend
+     - fails: BIST_FAIL_HIST 0 loaded at edge 1 while 0x00200000 was expected
+     - make sim-cases-failvec
+
 Not checked
 ===========
 

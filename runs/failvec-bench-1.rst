@@ -1,5 +1,5 @@
 The fail-vector test before and after the mend (run failvec-bench-1)
-===================================================================
+====================================================================
 
 make sim-failvec and make sim-cases-failvec in the simulator, on copies of release 1.4's and
 release 2.1's patched RTL and testbench with failvec/etb_tb.patch, and with

@@ -1,5 +1,5 @@
 The metal-only stage of releases 1.5 and 2.2 (run failvec-stage-1)
-=================================================================
+==================================================================
 
 make failvec-layouts runs failvec/fail_hold.tcl on the final top database of each die that
 ships, release 1.4's build/etb_metal/10_metal and release 2.1's

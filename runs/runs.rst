@@ -478,6 +478,33 @@ fill, taps and macros. Overflow counts global-route edges without a free track.
      - 0
      - 0
      - 4,072 um2
+   * - etb_failvec-signoff-1
+     - etb
+     - release 1.5 at 1.2 GHz, metal-only stage, sign-off with --record, PASS
+     - +44.3 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 4,078 um2
+   * - etb_failvec_1300-signoff-1
+     - etb
+     - release 1.5 at 1.3 GHz, metal-only stage, sign-off with --record, PASS
+     - +12.3 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 4,078 um2
+   * - etb_1400_failvec-signoff-1
+     - etb
+     - release 2.2, metal-only stage, sign-off with --record, PASS
+     - +11.6 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 4,072 um2
 
 Run etb-grid-1 compared three grids at placement and global route (record
 runs/etb-grid-1.rst). Runs etb_hist-signoff-5 and -6 and etb-signoff-6 and -7 were made
@@ -566,3 +593,10 @@ Run clean-signoff-9 ran make signoff from a clean checkout of release 2.1 (commi
 fa46704): it rebuilt releases 1.1 to 2.1 with byte-identical GDS and signed off all
 sixteen configurations in under four hours, and was stopped during the project checks that
 follow (record runs/clean-signoff-9.rst).
+Run failvec-stage-1 is releases 1.5's and 2.2's metal-only stage on the final tops of
+releases 1.4 and 2.1 (record runs/failvec-stage-1.rst), run failvec-bench-1 the bench's
+fail-vector test before and after the mend (record runs/failvec-bench-1.rst), runs
+etb_failvec-signoff-1, etb_failvec_1300-signoff-1 and etb_1400_failvec-signoff-1 sign them
+off, with seeded drc runs for a window that the whole runs did not draw (record
+runs/failvec-signoff-1.rst), and run own-checks-failvec-1 ran the project's checks on both
+layouts (record runs/own-checks-failvec-1.rst).
