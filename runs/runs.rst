@@ -600,3 +600,5 @@ etb_failvec-signoff-1, etb_failvec_1300-signoff-1 and etb_1400_failvec-signoff-1
 off, with seeded drc runs for a window that the whole runs did not draw (record
 runs/failvec-signoff-1.rst), and run own-checks-failvec-1 ran the project's checks on both
 layouts (record runs/own-checks-failvec-1.rst).
+Run ci-failvec-1 timed CI with releases 1.5's and 2.2's descriptions, bench runs and cases:
+33 min 0 s alone in a clean clone of commit d41ca02 (record runs/ci-failvec-1.rst).
