@@ -1346,8 +1346,9 @@ a fail register in that window finds a part with a failing macro passing, and a 
 STATUS placed straight after a write of CTRL = 0x3 always lands in it. Releases 1.5 and 2.2
 give the fail registers no reset (Colborne-ETB specification, section BIST sequencer): they
 load at the edge that leaves CHECK outside reset, so they hold the run's result for as long
-as STATUS reads BIST_ACK = 1. Software needs no change, and the BIST steps of section BIST
-hold for every release.
+as STATUS reads BIST_ACK = 1. Software needs no change. On the earlier releases the BIST
+steps of section BIST can still read a failing part as passing when a core reset falls
+between step 2 and the end of step 3.
 
 Release 1.5 is release 1.4's die for DDR5-4800 and DDR5-5200 channels and release 2.2 is
 release 2.1's for DDR5-5600 channels. Each is changed on its final top database in metal
